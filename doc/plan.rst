@@ -1,0 +1,448 @@
+Kahawai-SSE design plan
+=======================
+
+The engine computes the sampled-softmax loss and the logit gradients for one training
+core. For every query it draws 128 negative catalog items from 512 resident slots,
+gathers their embedding rows, takes dot products against the query vector, reduces the
+corrected logits to a log-sum-exp (LSE), and streams one gradient per item back out,
+followed by the positive's gradient and a summary beat with LSE and loss. The block
+`sse_engine` is one flat ASAP7 level of about 50,000 placed cells and ten SRAM macros,
+closed at 800 MHz (1250 ps) at SS (0.63 V, 100 C). Ports, registers and stream formats
+are given in the interface specification (doc/interface.rst). This document gives the
+arithmetic, the pipeline, the clocking, the floorplan and the verification plan.
+
+Throughout, a fixed-point value written Q.16 is a two's complement integer in units of
+2^-16. ``>>`` on a signed value is an arithmetic shift (floor), and on an unsigned value a
+truncating shift.
+
+Arithmetic
+----------
+
+The Python model (model/) implements every rule in this section exactly, and the RTL
+must give the same bits.
+
+BF16 inputs
+~~~~~~~~~~~
+
+A BF16 element has sign ``s``, biased exponent ``e`` (8 bits) and fraction ``f`` (7
+bits). An element with ``e = 0`` (zero or subnormal) is taken as zero. An element with
+``e = 255`` (infinity or NaN) is taken as the largest finite value of its sign
+(``e = 254``, ``f = 127``). No other input value is special.
+
+Beat dot product
+~~~~~~~~~~~~~~~~
+
+A row is four 128-bit words. Word ``w`` holds elements ``8w`` to ``8w+7``, element
+``8w+k`` in bits ``[16k+15:16k]``. The query vector is read the same way, so lane ``k``
+of beat ``w`` multiplies row element ``8w+k`` by query element ``8w+k``.
+
+For each lane with both factors non-zero the exact product is
+
+* ``P = (128 + fa) * (128 + fb)``, an unsigned integer in [2^14, 2^16)
+* ``ek = ea + eb`` (biased exponents added, 9 bits)
+* ``sk = sa xor sb``
+
+so that the product's value is ``P * 2^(ek - 268)``. Lanes with a zero factor
+contribute nothing and take no part in the maximum.
+
+Let ``emax`` be the largest ``ek`` of the beat. If no lane contributes, the beat's value
+is +0.0. Otherwise each product is placed in a 48-bit window and aligned::
+
+    A = (P << 32) >> (emax - ek)       (unsigned, 48 bits, zero for shifts of 48 or more)
+    Sum = sum over lanes of (sk ? -A : A)   (signed, 52 bits is enough)
+
+The beat's value is ``Sum * 2^(emax - 300)``. Note that the magnitude is truncated
+before the sign is applied, so a negative product is truncated towards zero.
+
+The beat is rounded to FP32 by the rule ``fp32_round`` below.
+
+FP32 rounding and addition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fp32_round(v)`` turns an exactly known real value ``v`` into FP32:
+
+1. If ``v = 0`` the result is +0.0.
+2. The magnitude is rounded to 24 significant bits, round to nearest, ties to even,
+   with an unbounded exponent.
+3. If the rounded magnitude is 2^128 or more, the result is the largest finite FP32
+   value with the sign of ``v`` (``0x7F7FFFFF``, or ``0xFF7FFFFF``).
+4. If the rounded magnitude is below 2^-126, the result is +0.0.
+
+``fp32_add(a, b)`` is ``fp32_round(a + b)`` on the exact sum. Its operands are never
+subnormal, infinite or NaN, because every value that reaches it came from
+``fp32_round``.
+
+A row's logit is ``z = fp32_add(fp32_add(fp32_add(b0, b1), b2), b3)``, where ``bw`` is
+beat ``w`` rounded to FP32. This order is fixed.
+
+Base-2 logit
+~~~~~~~~~~~~
+
+The corrected logit in base 2 is ``x = z * log2(e) - log2 q``, held as a 26-bit Q.16
+value (range [-512, 512)). With ``z`` = (s, e, f) as FP32 and ``log2q`` the 16-bit
+two's complement field of the slot entry or the query's tuser (units of 2^-10):
+
+1. If ``e = 0``, ``y = 0``. Otherwise ``M = 2^23 + f`` and ``Y = (M * 94548) >>
+   (150 - e)`` for ``e < 150`` (the shift gives 0 at 64 or more). For ``e >= 150`` the
+   value is out of range and ``Y`` is taken as 2^26. 94548 is ``round(log2(e) * 2^16)``.
+2. ``y = s ? -Y : Y``.
+3. ``x = clamp(y - (log2q << 6), -2^25, 2^25 - 1)``.
+
+Clamping ``Y`` to 2^26 before the subtraction does not change ``x``, so the RTL may
+limit its width there.
+
+Exponential table
+~~~~~~~~~~~~~~~~~
+
+``exp2_frac(t)`` for a 16-bit fraction ``t`` in [0, 2^16) uses the 65 values
+``A[k] = floor(2^(19 + k/64) + 0.5)`` for k = 0 to 64 (A[0] = 524288,
+A[64] = 1048576; the 64 stored entries are k = 0 to 63)::
+
+    i = t >> 10,   r = t & 1023
+    exp2_frac(t) = A[i] + (((A[i+1] - A[i]) * r) >> 10)
+
+The result lies in [2^19, 2^20) and stands for 2^(t / 2^16) in units of 2^-19.
+
+Logarithm table
+~~~~~~~~~~~~~~~
+
+``B[k] = floor(log2(1 + k/64) * 2^16 + 0.5)`` for k = 0 to 64 (B[0] = 0,
+B[64] = 65536). For a 16-bit fraction ``g``::
+
+    i = g >> 10,   r = g & 1023
+    log2_frac(g) = B[i] + (((B[i+1] - B[i]) * r) >> 10)
+
+Both tables are given in full in the model (``model/sse_model.py``), and the RTL holds
+the same values.
+
+Exponent merge
+~~~~~~~~~~~~~~
+
+Each term with base-2 logit ``x`` enters as ``xi = x >> 16`` (10-bit signed) and
+``m = exp2_frac(x & 0xFFFF)`` (20 bits). The running state is an exponent ``E``
+(10-bit signed), a 28-bit unsigned sum ``S`` and a flag that says whether any term has
+been merged. The first term sets ``E = xi`` and ``S = m``. Each later term is merged in
+one cycle::
+
+    if xi > E:   S = (S >> min(xi - E, 31)) + m;   E = xi
+    else:        S = S + (m >> min(E - xi, 31))
+
+The value held is ``S * 2^(E - 19)``. Both shifts truncate, so the result depends on
+the order of the terms. ``S`` never overflows: every ``m`` is below 2^20, and at most
+129 terms are merged.
+
+Merge order. The unmasked negatives of a query are merged in draw order. The state
+after the last of them is saved as ``T`` (the negatives' sum), and the positive is then
+merged as the last term, giving the full sum ``S``. A query whose 128 draws are all
+masked has an empty ``T``.
+
+The log of a merge state ``(E, S)`` is ``L2(E, S)``. ``S`` is at least 2^19, because
+every term is. With ``p`` the position of the leading one of ``S`` (19 to 27) and
+``g = ((S << (27 - p)) >> 11) & 0xFFFF``::
+
+    L2(E, S) = ((E + p - 19) << 16) + log2_frac(g)      (Q.16)
+
+``LSE2 = L2(E, S)`` for the full sum, except that ``LSE2 = x_pos`` when ``T`` is empty.
+``log2T = L2(E_T, S_T)`` when ``T`` is not empty.
+
+Gradients
+~~~~~~~~~
+
+``bf16_exp2(d)`` for a Q.16 value ``d <= 0``: ``di = d >> 16``, ``m =
+exp2_frac(d & 0xFFFF)``, ``be = di + 127``. The 20-bit ``m`` (leading one at bit 19) is
+rounded to 8 significant bits, to nearest with ties to even: ``q = m >> 12`` and the
+remainder ``m & 0xFFF`` is compared with 0x800. If the rounding carries ``q`` to 256,
+``q = 128`` and ``be = be + 1``. If ``be <= 0`` the result is +0.0 (0x0000); otherwise
+it is ``(be << 7) | (q & 0x7F)``.
+
+* Unmasked negative with base-2 logit ``x``: ``d = min(x - LSE2, 0)`` and the pair's
+  value is ``bf16_exp2(d)``. This is p minus a label of 0.
+* Masked negative: +0.0 (0x0000).
+* Positive: +0.0 when ``T`` is empty. Otherwise ``d = min(log2T - LSE2, 0)``, and the
+  value is ``bf16_exp2(d)`` with the sign bit set (0x0000 if the magnitude is zero).
+  This is ``p - 1 = -T/S``, computed from the negatives' own sum and rounded to BF16
+  once, so it never takes the wrong sign.
+
+Summary beat
+~~~~~~~~~~~~
+
+``fp32_fixed(v)`` for a signed integer ``v`` in units of 2^-32 is ``fp32_round(v *
+2^-32)``. With ``K = 45426`` (``round(ln 2 * 2^16)``):
+
+* ``LSE = fp32_fixed(LSE2 * K)``
+* ``loss = fp32_fixed(max(LSE2 - x_pos, 0) * K)``
+
+Both are in natural-log units. The loss is never negative, and it is +0.0 exactly when
+every draw was masked.
+
+Sampler
+~~~~~~~
+
+The generator is the 64-bit xorshift with shifts 13, 7 and 17::
+
+    s = s ^ (s << 13);   s = s ^ (s >> 7);   s = s ^ (s << 17)     (mod 2^64)
+
+Each draw takes one step and then uses ``i = s[63:55]`` (a slot, 0 to 511) and
+``u = s[54:40]`` (15 bits). The slot entry of ``i`` gives its alias slot and threshold.
+The draw keeps ``i`` when ``u < threshold`` and takes the alias slot otherwise. The
+chosen slot's entry gives the catalog ID and ``log2q``, and the chosen slot is also the
+row number. A draw whose catalog ID equals the query's positive ID is masked.
+
+Loading a seed sets ``s`` to the seed, or to ``0x9E3779B97F4A7C15`` when the seed is zero.
+The seed is loaded after a core reset, and again at the next query boundary after a new
+seed arrives (see doc/interface.rst). Query number ``n`` after a load uses steps
+``128n + 1`` to ``128n + 128``. Masked draws use their steps like any other draw.
+
+Pipeline
+--------
+
+The units and their order are shown below. Every stage is registered for a 1250 ps
+cycle. The widths in the table are those of the interfaces between the units.
+
+.. code-block:: text
+
+   query_in --> alias_sampler --> gather_sched --> bank_mux --> dot_stream x2 --> reorder
+                  (xorshift64)        |                                              |
+   refill_in --> slot table, row banks                                               v
+                                                 grad_out <-- grad_pass <-- lse_unit
+                                                                  ^            |
+                                                                  +-- logit_buffer
+
+======================  ======================================================================
+unit                    operation
+======================  ======================================================================
+query_in                Input register and a two-entry query buffer (query vector, positive
+                        row, positive ID and log2q). Entry ``tag`` (0 or 1) is freed once the
+                        last beat of its last row has entered a dot stream.
+refill_in               Routes each refill word to a row bank or to the slot table. Once
+                        refill_tvalid is seen, no further query packet is started, the queries
+                        already taken finish all their SRAM reads, and the packet is then
+                        written, one word a cycle, to its tlast.
+xorshift64              One step per draw, loaded with the seed.
+alias_sampler           Two slot-table reads per draw (slot ``i``, then the chosen slot),
+                        one read a cycle, so one draw every two cycles. Before the first draw
+                        of a query it allocates the query's positive entry in the reorder
+                        buffer, then one entry per draw, in draw order.
+gather_sched            Eight pending rows (positive or unmasked draw), each with its bank,
+                        query tag and reorder index. Each of the two streams takes a row for
+                        four cycles (one word a cycle). A free stream takes the oldest pending
+                        row whose bank the other stream is not reading. Positive rows come from
+                        the query buffer and need no bank. Masked draws are never read.
+bank_mux                For each stream, an 8-to-1 select of 128 bits (four to one within each
+                        macro band, then two to one), plus the positive row, registered.
+dot_stream              Eight BF16 lanes against the query vector of the row's tag, the beat
+                        sum, its FP32 rounding and the FP32 accumulation of four beats.
+reorder                 32 entries in allocation order. Masked draws are complete when
+                        allocated, rows when their logit arrives. Entries leave in order.
+lse_unit                Base-2 conversion, exp2 table, the one-cycle exponent merge, the saved
+                        negatives' sum ``T``, and ``L2`` of ``T`` and ``S`` at query end.
+logit_buffer            fakeram_256x64 and its port arbiter. Entry ``128 * tag + (draw - 1)``
+                        holds the ID (bits 23:0), x (bits 49:24) and the mask flag (bit 50).
+                        Writes use even cycles and reads odd ones, with a four-entry write
+                        FIFO. A write for a tag waits until the previous query of that tag has
+                        read the same entry.
+grad_pass               When LSE2 is known it forms the positive pair, LSE and loss and queues
+                        them with the query's stall count (a queue of four). The second pass
+                        then reads the 128 entries, one every two cycles, and emits the pairs.
+grad_out                Output register and a two-beat skid buffer. grad_tready enables the
+                        output register directly.
+ahb_regs                AHB-Lite slave on fabric_clk, with the configuration and status
+                        crossings.
+======================  ======================================================================
+
+Rate
+~~~~
+
+A query is 129 rows of four beats, 516 stream cycles, so two streams need 258 cycles.
+Because each row carries its tag, the last row of one query and the positive of the next
+can share a four-cycle slot, and intervals alternate between 256 and 260 cycles. The
+slot table needs 256 reads a query. When a stream idles because the pending rows' banks
+are busy, the gather queue fills, and with eight rows pending almost any row can be
+issued, so conflict losses stay small. The stated rate at two streams is therefore one
+query every 260 cycles without conflicts and 300 on average under random draws. With
+one stream a query takes 516 cycles. With three streams the slot table limits the rate
+to 256 cycles.
+
+A conflict stall is a cycle in which a stream could start a row, starts none, and at
+least one row is pending (every pending row's bank is then busy). It is counted once
+for each idle stream and charged to the query of the oldest pending row. The count is
+final when that query's last row has been issued, and it saturates at 8191.
+
+Logit buffer port
+~~~~~~~~~~~~~~~~~
+
+The single-port logit buffer sees 128 writes and 128 reads a query, 256 accesses in
+about 258 cycles. Writes take even cycles and reads odd ones. The second pass of query
+N runs during the first pass of N+1, so the two use different halves. When grad_tready
+is held low the second pass stops first, then writes back up into lse_unit, reorder and
+gather_sched, and finally the query port stops accepting. Three queries are live at a
+boundary, so every per-query value (positive ID and x, LSE2, log2T, stall count) is
+queued with its query.
+
+Loops
+~~~~~
+
+The exponent merge is the one single-cycle loop, and it closes with no timing exception.
+The FP32 beat accumulation is a chain of three adders with later beats delayed to meet
+the running sum.
+
+Size parameter
+~~~~~~~~~~~~~~
+
+``GATHER_STREAMS`` (1 to 3, default 2) sets the number of dot streams and bank-mux
+outputs. The choice after trial synthesis is recorded under Implementation.
+
+Clocks, resets and crossings
+----------------------------
+
+Everything runs on core_clk except ahb_regs, which runs on fabric_clk. The two clocks
+are asynchronous.
+
+Resets
+~~~~~~
+
+core_rst_n enters a reset synchronizer with two outputs. The first asserts at once and
+releases after two core_clk edges; it drives the asynchronous reset of the three port
+handshake flops (query_tready, refill_tready, grad_tvalid), so they are low for the
+whole reset with or without a clock. The second asserts and releases only on core_clk
+edges, two edges after the raw reset changes, and is the synchronous reset of every
+other core flop and the forced-open input of every clock gate. Because every
+synchronous-reset flop and clock-gate enable sees the reset on the same edge, a write in
+progress to a slot table or row bank completes at its own address or not at all, and a
+gate never changes while its latch closes. The few cycles in which the core runs after
+the ports have closed do no harm, since no new transfer can be accepted.
+
+fabric_rst_n is the AHB HRESETn, released in step with fabric_clk, and ahb_regs uses it
+directly. Each raw reset also enters a synchronizer in the other domain, where it
+clears only that side's request and acknowledge flops. Held data registers of a
+crossing have no reset.
+
+The minimum reset length and the behaviour of each reset are given in
+doc/interface.rst.
+
+Crossings
+~~~~~~~~~
+
+======================  ==========================  =========================================
+crossing                direction                   scheme
+======================  ==========================  =========================================
+configuration           fabric to core              request and acknowledge, held data
+status and counters     core to fabric              request and acknowledge, held snapshot
+error events            core to fabric              level held in the core until the fabric
+                                                    side has set its sticky bit and
+                                                    acknowledged, one pair of flops per error
+reset of the other      each way                    two-flop synchronizer
+domain
+======================  ==========================  =========================================
+
+An error level is raised by the first error event and stays high until the
+acknowledge returns, so any number of events in consecutive core cycles sets the sticky
+bit once and none can be missed.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates (the kit's ICG cell behind the ``clock_gate`` wrapper, test enable scan_en)
+gate each dot stream, the LSE unit, the gradient pass, the query buffer loads and each
+SRAM by its access enable. A synchronous reset forces every gate open so that the gated
+flops see the reset.
+
+Scan
+----
+
+Full scan in eight chains, seven on core_clk and one on fabric_clk, with no chain
+mixing clocks. Flops are changed to the kit's scan flop by script after floorplan and
+stitched by location after global placement. The scan flop has only an inverted output,
+so chains invert. The reset synchronizer flops keep their asynchronous reset and are
+not on a chain. No chain ends on a synchronizer's first stage. scan_out is tied low in
+the RTL until stitching.
+
+Verification plan
+-----------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/sse_model.py`` is a bit-exact Python model of the arithmetic and the sampler
+above. It takes a slot table, the rows, a seed and a list of queries, and gives the
+130 gradient beats of each query. ``model/gen_cases.py`` writes the testbench's vectors
+into ``tests/cases/``. The files are generated and are committed with their generator.
+
+Vector files
+~~~~~~~~~~~~
+
+Each case is a folder ``tests/cases/NAME/`` with these files, all ``$readmemh``
+hex text with one value a line:
+
+===============  ==========================================================================
+file             contents
+===============  ==========================================================================
+info.hex         line 0: number of queries Q; line 1: the 64-bit seed written through AHB
+                 (0 means the default); line 2: 1 if the b images differ from the a images
+slots_a.hex      256 lines of 128 bits, the slot table words 0 to 255
+rows_a.hex       2048 lines of 128 bits, refill word address order (row r, word w at line
+                 4r + w)
+slots_b.hex      second slot table image (equal to the first when unused)
+rows_b.hex       second row image
+queries.hex      2Q lines: line 2n is beat 0 of query n as 512 bits; line 2n+1 is beat 1 as
+                 ``{tuser[39:0], tdata[511:0]}``, 552 bits
+expect_a.hex     130Q lines of ``{tuser[15:0], tdata[63:0]}``, 80 bits: query n's beats
+                 computed with the a images, using steps 128n+1 to 128n+128 after the seed
+                 load; the stall count field of the summary beat is zero
+expect_b.hex     the same with the b images
+===============  ==========================================================================
+
+A testbench compares every gradient beat with the expected one, except the stall count
+field (tuser[15:3] of the summary beat), which depends on timing. After a refill that
+changes the images, the queries started after the refill are compared with the b
+expectations, and the testbench counts which queries were taken before the refill from
+the handshakes. After a core reset, or after a fabric reset of a case whose seed is the
+default, query numbering restarts at 0.
+
+Cases
+~~~~~
+
+==============  ===========================================================================
+case            contents
+==============  ===========================================================================
+workload        random rows and a random alias table over 512 slots, 48 queries
+refill          as workload, with b images that rewrite half of the rows and slot entries
+hits            several slots share the positive's catalog ID, so draws are masked
+allmasked       every slot holds the positive's catalog ID, so every draw is masked
+onebank         every chosen slot is a multiple of 8, so every row is in bank 0
+extremes        infinities, NaNs, zeros and subnormals, products that overflow FP32, logits
+                that saturate x at both ends, log2q at both ends, and confident positives
+                with p close to 1 (the positive's logit far above the negatives')
+seed            a non-zero seed, and a second folder with another seed for a seed change
+==============  ===========================================================================
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench (tb/) runs each case from the specification alone, checks every beat,
+and ends with ``BENCH PASS``. It has at most twelve runs, under 40 seconds together.
+
+==============  ===========================================================================
+run             what it shows
+==============  ===========================================================================
+workload        sustained random-draw load with grad_tready high; prints
+                ``FIGURE cycles_per_query`` and ``FIGURE peak_cycles_per_query``
+refill          refill arriving at each phase of sustained traffic, with its wait bounded
+backpressure    long grad_tready low in mid second pass and random tready patterns
+                (DR-6, DR-11)
+errors          misplaced tlast, a lone beat 0 then a good packet, slot addresses above 255
+                singly and two and four in consecutive cycles at several clock phases
+masking         accidental hits, every draw masked, every row in one bank
+reset_core      core reset alone in mid-traffic and at its minimum length, in each cycle of
+                both handshakes, then read-back and one query (DR-1, DR-3, DR-4)
+reset_fabric    fabric reset alone, an access 0 to 3 cycles after release, read-back and one
+                query (DR-2, DR-3, DR-4)
+reset_both      both resets together from a random start, with and without a running clock
+seed            seed zero and a seed change
+extremes        saturation rules and confident positives (DR-7)
+==============  ===========================================================================
+
+``FIGURE cycles_per_query`` is the mean interval between summary beats over the
+steady state of the workload run (after the first four queries). ``FIGURE
+peak_cycles_per_query`` is the mean interval over runs of consecutive queries whose
+stall count is zero, with grad_tready held high.
