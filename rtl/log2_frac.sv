@@ -1,0 +1,45 @@
+// log2(1 + fraction / 2^16) in units of 2^-16, table and linear interpolation, three cycles
+module log2_frac (
+    input  logic        clock,
+    input  logic [15:0] fraction,
+    output logic [15:0] value
+);
+
+    logic [16:0] lower;
+    logic [16:0] upper;
+    logic [15:0] base_1;
+    logic [10:0] step_1;
+    logic [9:0]  rest_1;
+    logic [15:0] base_2;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] interpolation;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [10:0] product_2;
+
+    log2_table u_table (
+        .index (fraction[15:10]),
+        .lower (lower),
+        .upper (upper)
+    );
+
+    // lookup, B[64] is only ever an upper entry
+    always_ff @(posedge clock) begin
+        base_1 <= lower[15:0];
+        step_1 <= 11'(upper - lower);
+        rest_1 <= fraction[9:0];
+    end
+
+    // interpolation product
+    assign interpolation = step_1 * rest_1;
+
+    always_ff @(posedge clock) begin
+        base_2    <= base_1;
+        product_2 <= interpolation[20:10];
+    end
+
+    // The sum stays below the next entry, so 16 bits hold it.
+    always_ff @(posedge clock) begin
+        value <= base_2 + 16'(product_2);
+    end
+
+endmodule
