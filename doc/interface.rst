@@ -124,7 +124,8 @@ low until every query already taken has finished its slot-table and row reads. T
 whole packet is then taken, one word a cycle when refill_tvalid stays high, and queries
 resume after its tlast. Queries taken before the refill use the old contents, and
 queries taken after it use the new ones. With grad_tready high, refill_tready rises
-within 700 core_clk cycles of refill_tvalid.
+within 700 core_clk cycles of refill_tvalid with two or three gather streams, and within
+1,250 cycles with one, because up to two queries must finish their reads first.
 
 Gradient stream
 ---------------
@@ -168,6 +169,7 @@ offset   name           access  reset        contents
 0x018    QUERY_COUNT    RO      0x00000000   summary beats sent since the core reset
 0x01C    STALL_COUNT    RO      0x00000000   conflict stall cycles since the core reset
 0x020    MASKED_COUNT   RO      0x00000000   masked draws since the core reset
+0x024    PARAMETERS     RO      see below    [1:0] GATHER_STREAMS of this build
 =======  =============  ======  ===========  =============================================
 
 The counters wrap at 2^32. STATUS and the counters are a snapshot that the core sends

@@ -357,6 +357,89 @@ so chains invert. The reset synchronizer flops keep their asynchronous reset and
 not on a chain. No chain ends on a synchronizer's first stage. scan_out is tied low in
 the RTL until stitching.
 
+Timing budgets
+--------------
+
+==============================  ===========================================================
+item                            value
+==============================  ===========================================================
+core_clk period                 1250 ps, setup uncertainty 40 ps, hold 10 ps
+fabric_clk period               2500 ps, setup uncertainty 75 ps, hold 10 ps
+shift mode                      10 ns on both clocks, scan ports 3000 ps
+derates                         5% early and late on cells and nets, 10% on the SRAMs,
+                                whose Liberty is typical only
+SRAM                            218 ps clock to read data typical, 240 ps derated; 50 ps
+                                setup and hold on every input
+query and refill ports          500 ps and 450 ps, inputs and outputs, against the mean
+                                clock arrival at the registers
+gradient ports                  625 ps
+AHB ports and fabric_rst_n      1100 ps against the mean fabric_clk arrival
+crossings and core_rst_n        at most 1250 ps, with no hold check
+core_clk insertion delay        350 ps or less at SS
+port register arrival           within 5% of the period (62 ps) of the mean, and the mean
+                                between 330 and 350 ps at SS
+SLVT share                      at most 32% of cells
+==============================  ===========================================================
+
+A core stage has about 1,060 ps for logic and wire, once clock-to-output (about 60 ps),
+setup (about 30 ps), the 40 ps uncertainty and the 5% derate are taken. The merge loop
+needs a 10-bit compare (about 100 ps), a 28-bit align shift (150 ps), a 28-bit add
+(200 ps) and the state multiplexers. The bank read path is 240 ps of SRAM and about
+100 ps of wire to the first bank-mux register.
+
+The fetch unit and the gradient writer balance their port registers to 350 ps at SS.
+Timing our ports only against our own mean arrival would hide a mismatch: with a mean
+of 250 ps, query_tready would change 65 ps after our edge but 35 ps before the fetch
+unit's, and grad_tready would lose 100 ps of its budget. So the tree is built for a mean
+port-register arrival of 330 to 350 ps at SS, and a project script also times the ports
+against a neighbour clock with a latency of 350 ps at SS, and at FF against the
+neighbours' latency scaled by our own FF to SS ratio.
+
+Floorplan
+---------
+
+The core is a rectangle, its height 1.3 times its width, sized at the first floorplan
+for 54% utilization counted as standard cells and macros over the core area. The
+datapath runs west to east through a central band. The macros stand in a north and a
+south band, flush with those core edges and set back about 20 um from the west edge,
+which leaves a corridor for the 700 input wires and the input registers.
+
+=============  ====================================================================
+band           macros from west to east, with orientation
+=============  ====================================================================
+north          slot table R0, bank 4 MY, bank 5 R0, bank 6 MY, bank 7 R0
+south          bank 0 R180, bank 1 MX, bank 2 R180, bank 3 MX, logit buffer R180
+=============  ====================================================================
+
+A fakeram's pins are all on its west edge (M4) in R0, so the mirrored pairs face each
+other across shared channels, and every read-data end faces the central band. Only M6
+runs east-west over a band, so wide east-west buses stay in the central band. The
+channels carry the north-south read buses on M3, M5 and M7 and leave room for about
+five hold buffers on each SRAM input.
+
+==========  =======================================================  ======
+edge        ports                                                    pins
+==========  =======================================================  ======
+west        query_ (555), refill_ (144), core_clk, core_rst_n        701
+            (central band)
+east        grad_                                                    83
+north       ahb_ (94), scan_ (17), fabric_clk, fabric_rst_n          113
+south       none                                                     0
+==========  =======================================================  ======
+
+Signals route on M2 to M7. M8 and M9 carry power.
+
+Power
+-----
+
+VDD and VSS only. Rails on M1 and M2, straps on M5 and M6, M4-to-M5 grids over each
+macro, M7 straps joining M6 to the horizontal M8, and top straps on M8 and M9 that carry
+the block's supply pins. The static drop must stay within 3% on each rail, at the
+workload's power plus 2.0 mW for each fakeram_256x128 (the slot table is overstated by
+0.8 mW) and 0.8 mW for the logit buffer. The chip feeds each rail from flip-chip bumps on
+a 50 um pitch with 16 um pads, and sign-off takes as sources the points where the M9
+straps cross each pad of that rail.
+
 Verification plan
 -----------------
 

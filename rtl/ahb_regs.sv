@@ -3,7 +3,9 @@
 // that the write in its data phase will leave, so a read right after a write returns
 // the new contents. The configuration is sent to the core after every write of CONTROL
 // or SEED_HI, after a fabric reset and after the core has been reset.
-module ahb_regs (
+module ahb_regs #(
+    parameter int GATHER_STREAMS = 1
+) (
     input  logic         clock,
     input  logic         reset_n,
     input  logic         scan_enable,
@@ -46,6 +48,8 @@ module ahb_regs (
     localparam logic [9:0] WORD_QUERIES = 10'h006;
     localparam logic [9:0] WORD_STALLS  = 10'h007;
     localparam logic [9:0] WORD_MASKED  = 10'h008;
+    localparam logic [9:0] WORD_PARAMETERS = 10'h009;
+    localparam logic [1:0] STREAMS = GATHER_STREAMS[1:0];
 
     // Resets, held inactive in scan shift
     logic port_reset_n;
@@ -226,6 +230,7 @@ module ahb_regs (
             WORD_QUERIES: read_value = query_count;
             WORD_STALLS:  read_value = stall_count;
             WORD_MASKED:  read_value = masked_count;
+            WORD_PARAMETERS: read_value = {30'd0, STREAMS};
             default:      read_value = 32'd0;
         endcase
     end

@@ -6,13 +6,17 @@ module base2_logit (
     output logic signed [25:0] x
 );
 
-    localparam logic [16:0]        LOG2_E_HIGH = 17'd94208;
-    localparam logic [8:0]         LOG2_E_LOW  = 9'd340;
+    localparam logic [16:0]        LOG2_E_3 = 17'd81920;
+    localparam logic [13:0]        LOG2_E_2 = 14'd12288;
+    localparam logic [8:0]         LOG2_E_1 = 9'd320;
+    localparam logic [4:0]         LOG2_E_0 = 5'd20;
     localparam logic signed [27:0] X_MIN  = -28'sd33554432;
     localparam logic signed [27:0] X_MAX  = 28'sd33554431;
 
-    logic [40:0]        high_1;
-    logic [32:0]        low_1;
+    logic [40:0]        part_3;
+    logic [37:0]        part_2;
+    logic [32:0]        part_1;
+    logic [28:0]        part_0;
     logic [7:0]         exponent_1;
     logic               sign_1;
     logic signed [15:0] log2q_1;
@@ -31,18 +35,21 @@ module base2_logit (
     logic signed [27:0] signed_scaled;
     logic signed [27:0] difference;
 
-    // Mantissa times 94548 = round(log2(e) * 2^16). The constant is split in two so
-    // that each cycle holds one adder tree.
+    // Mantissa times 94548 = round(log2(e) * 2^16). The constant is split into four
+    // parts of two set bits each, so the first cycle holds single adders and the second
+    // one tree.
     always_ff @(posedge clock) begin
-        high_1     <= {1'b1, z[22:0]} * LOG2_E_HIGH;
-        low_1      <= {1'b1, z[22:0]} * LOG2_E_LOW;
+        part_3     <= {1'b1, z[22:0]} * LOG2_E_3;
+        part_2     <= {1'b1, z[22:0]} * LOG2_E_2;
+        part_1     <= {1'b1, z[22:0]} * LOG2_E_1;
+        part_0     <= {1'b1, z[22:0]} * LOG2_E_0;
         exponent_1 <= z[30:23];
         sign_1     <= z[31];
         log2q_1    <= log2q;
     end
 
     always_ff @(posedge clock) begin
-        product_2  <= high_1 + 41'(low_1);
+        product_2  <= part_3 + 41'(part_2) + 41'(part_1) + 41'(part_0);
         exponent_2 <= exponent_1;
         sign_2     <= sign_1;
         log2q_2    <= log2q_1;

@@ -1,8 +1,8 @@
 // Sum of the eight exact lane products of one beat in a 48-bit window under the
 // largest exponent, three cycles. The first cycle forms the products and their
 // maximum exponent, the second aligns each product with a truncating shift and
-// applies its sign, and the third adds the lanes. The sum is worth
-// sum * 2^(base - 127) with base = emax - 173.
+// applies its sign as a one's complement, and the third adds the lanes and one for
+// each negative lane. The sum is worth sum * 2^(base - 127) with base = emax - 173.
 module beat_sum (
     input  logic                clock,
     input  logic [127:0]        row_word,
@@ -24,8 +24,10 @@ module beat_sum (
 
     logic [7:0][8:0]  distance;
     logic [7:0][47:0] aligned;
-    logic [7:0][51:0] lane;
-    logic [7:0][51:0] lane_2;
+    logic [7:0][48:0] lane;
+    logic [7:0][48:0] lane_2;
+    logic [3:0]       negatives;
+    logic [3:0]       negatives_2;
     logic [8:0]       largest_2;
 
     logic [51:0]      total;
@@ -62,20 +64,24 @@ module beat_sum (
         for (int k = 0; k < 8; k++) begin
             distance[k] = largest_1 - exponent_1[k];
             aligned[k]  = (distance[k] >= 9'd48) ? 48'd0 : ({product_1[k], 32'd0} >> distance[k][5:0]);
-            lane[k]     = sign_1[k] ? -{4'd0, aligned[k]} : {4'd0, aligned[k]};
+            lane[k]     = {sign_1[k], aligned[k] ^ {48{sign_1[k]}}};
         end
+        negatives = 4'd0;
+        for (int k = 0; k < 8; k++)
+            negatives = negatives + 4'(sign_1[k]);
     end
 
     always_ff @(posedge clock) begin
-        lane_2    <= lane;
-        largest_2 <= largest_1;
+        lane_2      <= lane;
+        negatives_2 <= negatives;
+        largest_2   <= largest_1;
     end
 
-    // lane sum
+    // lane sum, each negative lane owes the one of its two's complement
     always_comb begin
-        total = 52'd0;
+        total = 52'(negatives_2);
         for (int k = 0; k < 8; k++)
-            total = total + lane_2[k];
+            total = total + {{3{lane_2[k][48]}}, lane_2[k]};
     end
 
     always_ff @(posedge clock) begin

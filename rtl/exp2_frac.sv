@@ -5,8 +5,8 @@ module exp2_frac (
     output logic [19:0] value
 );
 
-    logic [19:0] lower;
-    logic [20:0] upper;
+    logic [19:0] table_value;
+    logic [13:0] table_step;
     logic [19:0] base_1;
     logic [13:0] step_1;
     logic [9:0]  rest_1;
@@ -18,14 +18,14 @@ module exp2_frac (
 
     exp2_table u_table (
         .index (fraction[15:10]),
-        .lower (lower),
-        .upper (upper)
+        .value (table_value),
+        .step  (table_step)
     );
 
     // lookup
     always_ff @(posedge clock) begin
-        base_1 <= lower;
-        step_1 <= 14'(upper - lower);
+        base_1 <= table_value;
+        step_1 <= table_step;
         rest_1 <= fraction[9:0];
     end
 

@@ -5,8 +5,8 @@ module log2_frac (
     output logic [15:0] value
 );
 
-    logic [16:0] lower;
-    logic [16:0] upper;
+    logic [15:0] table_value;
+    logic [10:0] table_step;
     logic [15:0] base_1;
     logic [10:0] step_1;
     logic [9:0]  rest_1;
@@ -18,14 +18,14 @@ module log2_frac (
 
     log2_table u_table (
         .index (fraction[15:10]),
-        .lower (lower),
-        .upper (upper)
+        .value (table_value),
+        .step  (table_step)
     );
 
-    // lookup, B[64] is only ever an upper entry
+    // lookup
     always_ff @(posedge clock) begin
-        base_1 <= lower[15:0];
-        step_1 <= 11'(upper - lower);
+        base_1 <= table_value;
+        step_1 <= table_step;
         rest_1 <= fraction[9:0];
     end
 

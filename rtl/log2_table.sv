@@ -1,81 +1,78 @@
-// Logarithm table. Entry k is floor(log2(1 + k/64) * 2^16 + 0.5), and k = 64 is the default item.
+// Logarithm table. Entry k is B[k] = floor(log2(1 + k/64) * 2^16 + 0.5) and the step
+// B[k+1] - B[k] to the next entry, with B[64] = 2^16.
 module log2_table (
     input  logic [5:0]  index,
-    output logic [16:0] lower,
-    output logic [16:0] upper
+    output logic [15:0] value,
+    output logic [10:0] step
 );
 
-    function automatic logic [16:0] entry(input logic [6:0] k);
-        case (k)
-            7'd0: entry = 17'd0;
-            7'd1: entry = 17'd1466;
-            7'd2: entry = 17'd2909;
-            7'd3: entry = 17'd4331;
-            7'd4: entry = 17'd5732;
-            7'd5: entry = 17'd7112;
-            7'd6: entry = 17'd8473;
-            7'd7: entry = 17'd9814;
-            7'd8: entry = 17'd11136;
-            7'd9: entry = 17'd12440;
-            7'd10: entry = 17'd13727;
-            7'd11: entry = 17'd14996;
-            7'd12: entry = 17'd16248;
-            7'd13: entry = 17'd17484;
-            7'd14: entry = 17'd18704;
-            7'd15: entry = 17'd19909;
-            7'd16: entry = 17'd21098;
-            7'd17: entry = 17'd22272;
-            7'd18: entry = 17'd23433;
-            7'd19: entry = 17'd24579;
-            7'd20: entry = 17'd25711;
-            7'd21: entry = 17'd26830;
-            7'd22: entry = 17'd27936;
-            7'd23: entry = 17'd29029;
-            7'd24: entry = 17'd30109;
-            7'd25: entry = 17'd31178;
-            7'd26: entry = 17'd32234;
-            7'd27: entry = 17'd33279;
-            7'd28: entry = 17'd34312;
-            7'd29: entry = 17'd35334;
-            7'd30: entry = 17'd36346;
-            7'd31: entry = 17'd37346;
-            7'd32: entry = 17'd38336;
-            7'd33: entry = 17'd39316;
-            7'd34: entry = 17'd40286;
-            7'd35: entry = 17'd41246;
-            7'd36: entry = 17'd42196;
-            7'd37: entry = 17'd43137;
-            7'd38: entry = 17'd44068;
-            7'd39: entry = 17'd44990;
-            7'd40: entry = 17'd45904;
-            7'd41: entry = 17'd46809;
-            7'd42: entry = 17'd47705;
-            7'd43: entry = 17'd48593;
-            7'd44: entry = 17'd49472;
-            7'd45: entry = 17'd50344;
-            7'd46: entry = 17'd51207;
-            7'd47: entry = 17'd52063;
-            7'd48: entry = 17'd52911;
-            7'd49: entry = 17'd53751;
-            7'd50: entry = 17'd54584;
-            7'd51: entry = 17'd55410;
-            7'd52: entry = 17'd56229;
-            7'd53: entry = 17'd57040;
-            7'd54: entry = 17'd57845;
-            7'd55: entry = 17'd58643;
-            7'd56: entry = 17'd59434;
-            7'd57: entry = 17'd60219;
-            7'd58: entry = 17'd60997;
-            7'd59: entry = 17'd61769;
-            7'd60: entry = 17'd62534;
-            7'd61: entry = 17'd63294;
-            7'd62: entry = 17'd64047;
-            7'd63: entry = 17'd64794;
-            default: entry = 17'd65536;
+    always_comb begin
+        case (index)
+            6'd0: {value, step} = {16'd0, 11'd1466};
+            6'd1: {value, step} = {16'd1466, 11'd1443};
+            6'd2: {value, step} = {16'd2909, 11'd1422};
+            6'd3: {value, step} = {16'd4331, 11'd1401};
+            6'd4: {value, step} = {16'd5732, 11'd1380};
+            6'd5: {value, step} = {16'd7112, 11'd1361};
+            6'd6: {value, step} = {16'd8473, 11'd1341};
+            6'd7: {value, step} = {16'd9814, 11'd1322};
+            6'd8: {value, step} = {16'd11136, 11'd1304};
+            6'd9: {value, step} = {16'd12440, 11'd1287};
+            6'd10: {value, step} = {16'd13727, 11'd1269};
+            6'd11: {value, step} = {16'd14996, 11'd1252};
+            6'd12: {value, step} = {16'd16248, 11'd1236};
+            6'd13: {value, step} = {16'd17484, 11'd1220};
+            6'd14: {value, step} = {16'd18704, 11'd1205};
+            6'd15: {value, step} = {16'd19909, 11'd1189};
+            6'd16: {value, step} = {16'd21098, 11'd1174};
+            6'd17: {value, step} = {16'd22272, 11'd1161};
+            6'd18: {value, step} = {16'd23433, 11'd1146};
+            6'd19: {value, step} = {16'd24579, 11'd1132};
+            6'd20: {value, step} = {16'd25711, 11'd1119};
+            6'd21: {value, step} = {16'd26830, 11'd1106};
+            6'd22: {value, step} = {16'd27936, 11'd1093};
+            6'd23: {value, step} = {16'd29029, 11'd1080};
+            6'd24: {value, step} = {16'd30109, 11'd1069};
+            6'd25: {value, step} = {16'd31178, 11'd1056};
+            6'd26: {value, step} = {16'd32234, 11'd1045};
+            6'd27: {value, step} = {16'd33279, 11'd1033};
+            6'd28: {value, step} = {16'd34312, 11'd1022};
+            6'd29: {value, step} = {16'd35334, 11'd1012};
+            6'd30: {value, step} = {16'd36346, 11'd1000};
+            6'd31: {value, step} = {16'd37346, 11'd990};
+            6'd32: {value, step} = {16'd38336, 11'd980};
+            6'd33: {value, step} = {16'd39316, 11'd970};
+            6'd34: {value, step} = {16'd40286, 11'd960};
+            6'd35: {value, step} = {16'd41246, 11'd950};
+            6'd36: {value, step} = {16'd42196, 11'd941};
+            6'd37: {value, step} = {16'd43137, 11'd931};
+            6'd38: {value, step} = {16'd44068, 11'd922};
+            6'd39: {value, step} = {16'd44990, 11'd914};
+            6'd40: {value, step} = {16'd45904, 11'd905};
+            6'd41: {value, step} = {16'd46809, 11'd896};
+            6'd42: {value, step} = {16'd47705, 11'd888};
+            6'd43: {value, step} = {16'd48593, 11'd879};
+            6'd44: {value, step} = {16'd49472, 11'd872};
+            6'd45: {value, step} = {16'd50344, 11'd863};
+            6'd46: {value, step} = {16'd51207, 11'd856};
+            6'd47: {value, step} = {16'd52063, 11'd848};
+            6'd48: {value, step} = {16'd52911, 11'd840};
+            6'd49: {value, step} = {16'd53751, 11'd833};
+            6'd50: {value, step} = {16'd54584, 11'd826};
+            6'd51: {value, step} = {16'd55410, 11'd819};
+            6'd52: {value, step} = {16'd56229, 11'd811};
+            6'd53: {value, step} = {16'd57040, 11'd805};
+            6'd54: {value, step} = {16'd57845, 11'd798};
+            6'd55: {value, step} = {16'd58643, 11'd791};
+            6'd56: {value, step} = {16'd59434, 11'd785};
+            6'd57: {value, step} = {16'd60219, 11'd778};
+            6'd58: {value, step} = {16'd60997, 11'd772};
+            6'd59: {value, step} = {16'd61769, 11'd765};
+            6'd60: {value, step} = {16'd62534, 11'd760};
+            6'd61: {value, step} = {16'd63294, 11'd753};
+            6'd62: {value, step} = {16'd64047, 11'd747};
+            default: {value, step} = {16'd64794, 11'd742};
         endcase
-    endfunction
-
-    assign lower = entry({1'b0, index});
-    assign upper = entry({1'b0, index} + 7'd1);
+    end
 
 endmodule

@@ -1,9 +1,9 @@
-// Logit buffer: a 256 x 64 single-port SRAM holding ID, x and the mask flag of two
-// queries, entry 128 * tag + draw. Writes pass through a four-entry FIFO and take even
-// cycles, reads take odd cycles. One flag per entry marks it written and not yet read.
-// A write waits while its entry is still marked, so the query two ahead never
-// overwrites an entry before it has been read, and a read waits until it is marked.
-// The SRAM inputs are registered, so read data arrives two cycles after the request.
+// Logit buffer, a 256 x 64 SRAM holding ID, x and the mask flag at entry
+// 128 * tag + draw. Writes pass through a four-entry FIFO and take even cycles, and
+// reads take odd ones. A flag per entry marks it written and not yet read, so a write
+// for the next query on the same tag waits until the entry has been read, and a read
+// waits until it has been written. The SRAM inputs are registered, so read data
+// arrives two cycles after the request.
 module logit_buffer (
     input  logic        clock,
     input  logic        reset,

@@ -1,9 +1,9 @@
 // Log-sum-exp of one query's corrected logits in base 2. Each logit is converted to
 // Q.16, written to the logit buffer, and merged as 2^x into a running exponent and
-// 28-bit sum in one cycle. The positive arrives first from the reorder buffer and is
-// held, then merged after the last draw, so the state before it is the negatives' sum
-// T. L2 of T and of the full sum give log2T and LSE2. The whole unit stalls on its
-// clock gate when the buffer write or the result is refused.
+// 28-bit sum, one term a cycle. The positive comes first from the reorder buffer and
+// is held until after the last draw, so the state just before it is the negatives'
+// sum T. The whole unit stalls on its clock gate while a buffer write or the result
+// is refused.
 module lse_unit (
     input  logic               clock,
     input  logic               reset,

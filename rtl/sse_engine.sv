@@ -1,6 +1,6 @@
 // Kahawai-SSE sampled-softmax output engine
 module sse_engine #(
-    parameter int GATHER_STREAMS = 2
+    parameter int GATHER_STREAMS = 1
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
@@ -165,7 +165,9 @@ module sse_engine #(
         .destination_data  (status_data)
     );
 
-    ahb_regs u_ahb_regs (
+    ahb_regs #(
+        .GATHER_STREAMS (STREAMS)
+    ) u_ahb_regs (
         .clock               (fabric_clk),
         .reset_n             (fabric_rst_n),
         .scan_enable         (scan_en),

@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by readers who had
+no part in it, each working concrete cases through it and recomputing its budgets. A
+second reading of the plan added the R2 cases. Every finding is listed below with its
+failing case, its severity, the fix or the reason for none, and the testbench run or
+flow run that covers it. Testbench runs are named by their ``+test=`` argument.
+
+Findings of the first review
+----------------------------
+
+=====  ==========================================  ========  ==================================  ==============================
+id     failing case                                severity  fix                                 covered by
+=====  ==========================================  ========  ==================================  ==============================
+DR-1   With a plain two-flop reset synchronizer,   serious   The reset synchronizer asserts at   run reset_core (reset
+       query_tready, refill_tready and                       once, and the three port handshake  mid-packet on each stream, and
+       grad_tvalid keep their values for two or              flops take it asynchronously.       with the clock stopped), run
+       three edges after core_rst_n falls, and                                                   reset_both
+       for the whole reset without a clock, so a
+       beat can be taken during reset.
+DR-2   An AHB write in the first cycle after a     serious   fabric_rst_n is HRESETn, released   run reset_fabric (write and
+       synchronized fabric reset release is                  with fabric_clk, and the register   read-back 0 to 3 cycles after
+       answered OKAY and dropped.                            block uses it directly.             release)
+DR-3   A reset of one domain clears the two sides  serious   Each raw reset is synchronized      runs reset_core and
+       of a handshake at different times, so a               into both domains, only request     reset_fabric (a reset in each
+       half-reset seed or snapshot is taken.                 and acknowledge flops are reset,    cycle of both handshakes)
+                                                             held data has none.
+DR-4   After a reset of one domain the registers   serious   The fabric registers are the one    runs reset_core and
+       and the core's configuration disagree.                copy. The core requests the whole   reset_fabric (read-back and
+                                                             configuration after its reset, and  one bit-exact query after each
+                                                             a fabric reset sends the defaults.  reset)
+DR-5   Refill never starts under continuous        serious   Once refill_tvalid is seen, no new  run refill (refill at each
+       queries, because a buffer always has                  query packet starts; the taken      phase of traffic, wait under
+       reads left.                                           queries drain, then the refill      700 cycles, order checked)
+                                                             runs to tlast.
+DR-6   Query N's positive state is overwritten by  serious   The positive pair, LSE and loss     run backpressure (grad_tready
+       query N+2 under long backpressure, since              are formed as soon as LSE2 is       low for 300 cycles and more
+       it was held for two queries.                          known and queued with the ID and    in mid second pass)
+                                                             stall count.
+DR-7   Rounding p to BF16 and then subtracting 1   serious   p minus label is formed once and    run extremes (confident
+       gives 0 for p = 0.999515 and 17% error at             rounded once. Since R2-1 the        positives)
+       p = 0.99.                                             positive's value is formed from
+                                                             the negatives' own sum.
+DR-8   With one broadcast query vector, 129 rows   serious   Each row carries its query's tag    run workload (FIGURE
+       on two streams take 260 cycles and 258 is             and selects its query vector, so    cycles_per_query and
+       out of reach.                                         one slot can hold the last row of   peak_cycles_per_query)
+                                                             one query and the positive of the
+                                                             next.
+DR-9   Static IR drop above 3% with SRAM clocks    serious   SRAM clocks gated by access, bump   first full pass: the ir check
+       running every cycle and one source point              sources as the points where M9      of sign-off, and the power
+       a bump.                                               straps cross each pad, power        report at placement
+                                                             reported from placement on.
+DR-10  Insertion delay over 350 ps with the clock  serious   core_clk enters on the west edge    first full pass: insertion
+       entering on the north edge.                           at the central band, clock wires    delay at SS and FF after the
+                                                             on M5 and above, SRAM clocks on     clock tree
+                                                             the register tree.
+DR-11  A registered grad_tready repeats a beat or  serious   grad_tready enables the output      run backpressure (random
+       halves the rate.                                      register directly, with a skid      tready patterns, beat-exact)
+                                                             buffer inside.
+DR-12  No M7 in the grid, though M6 and M8 are     minor     M7 straps join M6 to M8.            power grid stage, check_power_
+       both horizontal.                                                                          grid at placement
+DR-13  Wide east-west buses over a macro band,     minor     Wide east-west buses stay in the    placement and global route
+       where only M6 runs east-west.                         central band.                       congestion
+DR-14  Flop estimate too low.                      minor     Estimate raised to about 9,000      cell count at synthesis
+                                                             flops and 37,000 um2 of core.       (doc/plan.rst, Implementation)
+DR-15  A 15-bit threshold cannot be 1.0.           minor     Keep the slot when u < threshold;   model and run workload
+                                                             full columns alias to themselves.
+DR-16  The bank mux was fixed at two outputs.      minor     8-to-1 for each stream, so three    lint and elaboration at
+                                                             streams work.                       GATHER_STREAMS = 1, 2, 3
+DR-17  Slot table and logit buffer pins facing a   minor     Slot table R0, logit buffer R180.   floorplan check script
+       neighbour's back.
+=====  ==========================================  ========  ==================================  ==============================
+
+Cases of the second reading
+---------------------------
+
+=====  ==========================================  ========  ==================================  ==============================
+id     failing case                                severity  fix                                 covered by
+=====  ==========================================  ========  ==================================  ==============================
+R2-1   With the positive merged first, a           serious   The positive is merged last. The    model self-check
+       confident positive (x = E + 1/64,                     state before it is kept as the      (test_model.py, confident
+       negatives 1e-5 of its term) gets LSE2                 negatives' sum T, the positive's    positive), run extremes
+       2.2e-5 below x from the table errors, so              value is -2^(log2 T - LSE2), zero
+       p exceeds 1, the gradient is positive and             when T is empty, and the loss is
+       the loss negative.                                    clamped at zero.
+R2-2   An asynchronous reset reaching thousands    serious   The reset to synchronous-reset      run reset_core (reset just
+       of synchronous-reset flops at different               flops and clock-gate enables is     before a refill write, then a
+       times lets a refill write land at a                   asserted and released on core_clk   bit-exact query); zero-delay
+       reset address, and a gate enable change               edges. Only the port handshake      simulation cannot show the
+       as its latch closes.                                  flops assert at once.               skew itself
+R2-3   The neighbours balance their port           serious   The port registers' arrival gets a  not built yet: the clock tree
+       registers to 350 ps while ports are timed             lower limit as well as the cap,     and the check come with the
+       against the block's own mean, so a mean               and port timing is also checked     first full pass
+       of 250 ps hides a hold miss at the fetch              against a neighbour clock at
+       unit and 100 ps of grad_tready budget.                350 ps at SS and its FF value.
+R2-4   Two errors in consecutive core cycles make  serious   Each error is held as a level in    run errors (two and four
+       a toggle synchronizer's pulse 1.25 ns                 the core until the fabric side has  consecutive slot addresses
+       long, which fabric_clk can miss, and an               set its sticky bit and              above 255 at several clock
+       even count leaves no change.                          acknowledged it.                    phases)
+=====  ==========================================  ========  ==================================  ==============================
+
+Architecture changes
+--------------------
+
+===========================================  ===============================================
+change                                       reason and review
+===========================================  ===============================================
+Positive merged last, with the negatives'    R2-1. The merge loop is unchanged and still one
+sum T saved and a second log2 at query end   cycle. One extra merge cycle a query falls in the
+                                             slot that the next query's positive takes in
+                                             the reorder stream, so the rate is unchanged.
+Fully synchronous reset of internal flops    R2-2. The port flops still close at once (DR-1),
+                                             so the two cycles of delay cannot admit a
+                                             transfer.
+Error events as held levels                  R2-4. Replaces the pulse synchronizers of the
+                                             plan.
+===========================================  ===============================================
