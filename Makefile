@@ -1,0 +1,119 @@
+# sse_engine implementation flow
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the ORFS flow directory)
+endif
+
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+ASAP7_USE_VT ?= LVT RVT SLVT
+NUM_CORES := 8
+
+RESULTS := $(BUILD)/results/asap7/sse_engine/base
+REPORTS := $(BUILD)/reports/asap7/sse_engine/base
+LOGS := $(BUILD)/logs/asap7/sse_engine/base
+STAMPS := $(BUILD)/stamps
+
+.PHONY: ci ci-function ci-layout all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
+        report image check clean FORCE
+.DELETE_ON_ERROR:
+
+all: report check
+
+# Every stage has a stamp that holds a hash of its inputs, its settings and the stamp of the
+# stage before. The stamp is rewritten only when that hash changes, so a stage reruns on a
+# change of content, never of date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+# ORFS overwrites DONT_USE_CELLS in its platform file, so the list goes on its command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) PROJECT_ROOT=$(CURDIR) \
+	RTL_FILES="$(abspath $(RTL_FILES))" ASAP7_USE_VT="$(ASAP7_USE_VT)" NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+$(STAMPS)/synth: FORCE
+	$(call write_stamp,$(RTL_FILES) flow/config.mk,$(DONT_USE) $(ASAP7_USE_VT) $(RTL_FILES))
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/mem*.json
+	$(TIMER) $(ORFS) $(abspath $@) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -B1 -A1 "Chip area" $(REPORTS)/synth_stat.txt
+
+synth: $(RESULTS)/1_2_yosys.v
+
+# openroad stages
+# stage NAME, DATABASE, PREVIOUS STAMP, PREVIOUS OUTPUT, OTHER INPUTS
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+TIMER = /usr/bin/time -a -o $(LOGS)/times.txt -f "$@ %e s"
+PHYSICAL := flow/libraries.tcl flow/settings.tcl
+TIMED := $(PHYSICAL) constraints/flow.sdc constraints/func.sdc
+
+define stage
+$(STAMPS)/$(1): $(STAMPS)/$(3) $(4) FORCE
+	$$(call write_stamp,$(STAMPS)/$(3) flow/$(1).tcl $(5),$(if $(filter floorplan,$(1)),$(CORE_WIDTH) $(CORE_ROWS)))
+
+$(2): $(STAMPS)/$(1)
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $$(TIMER) $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+$(1): $(2)
+endef
+
+$(eval $(call stage,floorplan,$(RESULTS)/2_1_floorplan.odb,synth,$(RESULTS)/1_2_yosys.v,$(PHYSICAL) flow/pins.tcl))
+$(eval $(call stage,scan_insert,$(RESULTS)/2_2_scan.odb,floorplan,$(RESULTS)/2_1_floorplan.odb,$(PHYSICAL)))
+$(eval $(call stage,tapcell,$(RESULTS)/2_3_tapcell.odb,scan_insert,$(RESULTS)/2_2_scan.odb,$(PHYSICAL)))
+$(eval $(call stage,pdn,$(RESULTS)/2_4_pdn.odb,tapcell,$(RESULTS)/2_3_tapcell.odb,$(PHYSICAL)))
+$(eval $(call stage,global_place,$(RESULTS)/3_1_global_place.odb,pdn,$(RESULTS)/2_4_pdn.odb,$(TIMED) flow/pins.tcl))
+$(eval $(call stage,scan_stitch,$(RESULTS)/3_2_scan_stitch.odb,global_place,$(RESULTS)/3_1_global_place.odb,$(TIMED)))
+$(eval $(call stage,resize,$(RESULTS)/3_3_resize.odb,scan_stitch,$(RESULTS)/3_2_scan_stitch.odb,$(TIMED)))
+$(eval $(call stage,detail_place,$(RESULTS)/3_4_detail_place.odb,resize,$(RESULTS)/3_3_resize.odb,$(PHYSICAL)))
+$(eval $(call stage,report,$(REPORTS)/placed_summary.txt,detail_place,$(RESULTS)/3_4_detail_place.odb,$(TIMED)))
+
+floorplan: pdn
+place: detail_place
+
+# picture of the placed layout
+$(BUILD)/placed.png: $(STAMPS)/detail_place flow/image_dump.tcl flow/image.py
+	IMAGE_DB=$(RESULTS)/3_4_detail_place.odb IMAGE_BOXES=$(BUILD)/placed.boxes \
+		openroad -no_init -exit flow/image_dump.tcl > $(LOGS)/image.log 2>&1
+	$(PYTHON_EXE) flow/image.py $(BUILD)/placed.boxes $@
+
+image: $(BUILD)/placed.png
+
+# floorplan and scan targets on the placed design
+check: $(RESULTS)/3_4_detail_place.odb
+	CHECK_DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+# continuous integration
+# The function checks and the flow run side by side (4 and 8 threads).
+SIGNOFF := signoff run signoff/sse_engine.toml
+CI := build/ci
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out $(CI)/function
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the
+# shift-mode registers are checked here with the flow's constraints, which leave scan_en free.
+ci-layout: $(RESULTS)/3_4_detail_place.odb
+	for sdc in func flow; do \
+		CHECK_DB=$< CHECK_SDC=constraints/$$sdc.sdc $(OPENROAD) flow/place_checks.tcl \
+			> $(LOGS)/place_checks_$$sdc.log 2>&1 || { tail -20 $(LOGS)/place_checks_$$sdc.log; exit 1; }; \
+	done
+	CHECK_DB=$(RESULTS)/3_4_detail_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	$(SIGNOFF) --early $(RESULTS)/3_4_detail_place.odb -j 4 --out $(CI)/early
