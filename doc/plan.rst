@@ -440,6 +440,35 @@ workload's power plus 2.0 mW for each fakeram_256x128 (the slot table is oversta
 a 50 um pitch with 16 um pads, and sign-off takes as sources the points where the M9
 straps cross each pad of that rail.
 
+Implementation
+--------------
+
+Size parameter. The first ORFS synthesis at two streams gave 102,599 cells (14,669 flops,
+12,383 um2 of cells), twice the planned 50,000, and placed 100,306 cells (run place-2).
+The exact arithmetic of the dot streams (eight 8-bit products, a 48-bit alignment and three
+FP32 adders per stream) and the flops with enables, which the kit builds as a flop and a
+multiplexer, make up most of it. A generic synthesis of the same RTL gives 49,700, 70,600
+and 90,100 cells at one, two and three streams, so each stream costs about 20,000 cells.
+One stream comes nearest the planned size, and ``GATHER_STREAMS`` is set to 1.
+
+=================  ===========  ===========  ===========
+GATHER_STREAMS     1            2            3
+=================  ===========  ===========  ===========
+generic cells      49,700       70,600       90,100
+ORFS cells         73,272       102,599      not run
+placed cells       74,622       100,306      not run
+cycles a query     514          257          256
+=================  ===========  ===========  ===========
+
+Note that the throughput goals (300 cycles a query on average, 260 without conflicts)
+are stated at two streams. At one stream the engine takes 514 cycles a query in the
+workload run, so both goals stand as open items. The RTL still lints and elaborates at two
+and three streams.
+
+Outline. At one stream the core is 179.982 um wide and 234.360 um high (42,181 um2),
+from 54% utilization at the first floorplan (53.9% measured). The die adds 1.08 um on
+each side. The outline follows the netlist until RTL freeze.
+
 Verification plan
 -----------------
 
