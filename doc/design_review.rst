@@ -58,8 +58,8 @@ DR-10  Insertion delay over 350 ps with the clock  serious   core_clk enters on 
 DR-11  A registered grad_tready repeats a beat or  serious   grad_tready enables the output      run backpressure (random
        halves the rate.                                      register directly, with a skid      tready patterns, beat-exact)
                                                              buffer inside.
-DR-12  No M7 in the grid, though M6 and M8 are     minor     M7 straps join M6 to M8.            power grid stage, check_power_
-       both horizontal.                                                                          grid at placement
+DR-12  No M7 in the grid, though M6 and M8 are     minor     M7 straps join M6 to M8.            power grid stage, and the
+       both horizontal.                                                                          supply check at placement
 DR-13  Wide east-west buses over a macro band,     minor     Wide east-west buses stay in the    placement and global route
        where only M6 runs east-west.                         central band.                       congestion
 DR-14  Flop estimate too low.                      minor     Estimate raised to about 9,000      cell count at synthesis

@@ -174,7 +174,7 @@ offset   name           access  reset        contents
 
 The counters wrap at 2^32. STATUS and the counters are a snapshot that the core sends
 across the crossing whenever the previous one has been acknowledged, so they are at
-most about 20 core cycles old.
+most about 20 core cycles old. While the core is in reset, STATUS and the counters read zero.
 
 STATUS fields: CORE_READY is 1 when the core is out of reset and has its configuration.
 CONFIG_BUSY is 1 from a write to CONTROL or SEED_HI until the core has acknowledged the
@@ -203,8 +203,9 @@ refill against queries                         queries taken before the refill f
                                                written; a query packet in progress is
                                                completed first; later queries wait for
                                                tlast of the refill
-refill and query_tvalid rise in the same cycle the refill goes first, unless a query packet
-                                               has already started
+refill and query arrive in the same cycle      the refill goes first, unless a query packet
+                                               has already started; a beat 0 taken in that
+                                               cycle waits and uses the new contents
 logit buffer entry of query N and N+2          the write of N+2 waits until N has read the
                                                entry; results are unchanged
 logit buffer write and read in one cycle       writes use even cycles, reads odd ones; the

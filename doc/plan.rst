@@ -420,10 +420,10 @@ five hold buffers on each SRAM input.
 ==========  =======================================================  ======
 edge        ports                                                    pins
 ==========  =======================================================  ======
-west        query_ (555), refill_ (144), core_clk, core_rst_n        701
-            (central band)
-east        grad_                                                    83
-north       ahb_ (94), scan_ (17), fabric_clk, fabric_rst_n          113
+west        ``query_`` (555), ``refill_`` (144), core_clk,             701
+            core_rst_n (central band)
+east        ``grad_``                                                83
+north       ``ahb_`` (94), ``scan_`` (17), fabric_clk, fabric_rst_n  113
 south       none                                                     0
 ==========  =======================================================  ======
 
