@@ -462,8 +462,10 @@ cycles a query     514          257          256
 
 Note that the throughput goals (300 cycles a query on average, 260 without conflicts)
 are stated at two streams. At one stream the engine takes 514 cycles a query in the
-workload run, so both goals stand as open items. The RTL still lints and elaborates at two
-and three streams.
+workload run, so both goals stand as open items. With the default set to 2 in a local
+copy of the top, the same RTL passes all ten testbench runs at 257.4 cycles a query
+(Verilator with the testbench's own fakeram models). Three streams were linted and
+elaborated only.
 
 Outline. At one stream the core is 179.982 um wide and 234.360 um high (42,181 um2),
 from 54% utilization at the first floorplan (53.9% measured). The die adds 1.08 um on

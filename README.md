@@ -33,8 +33,8 @@ parasitics.
 | outline | height 1.3 times width | 179.982 x 234.360 um core (1.302) | place-3 |
 | size | about 50,000 placed cells | 74,622 placed (GATHER_STREAMS = 1) | place-3 |
 | static IR drop | 3% per rail | not run | open |
-| cycles a query, random draws | 300 or less (at two streams) | 514.4 at one stream, 257.4 at two | bench, workload run |
-| cycles a query, no conflicts | 260 or less (at two streams) | 514.4 at one stream, 257.4 at two | bench, workload run |
+| cycles a query, random draws | 300 or less (at two streams) | 514.4 at one stream; 257.4 with the default set to 2 in a local copy | bench, workload run |
+| cycles a query, no conflicts | 260 or less (at two streams) | 514.4 at one stream; 257.4 with the default set to 2 in a local copy | bench, workload run |
 | results | bit-exact against the model | 10 of 10 testbench runs pass | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor changes no output (see below) | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 100% of 1,236 lines and 618 branches, with two listed exclusions | `signoff --only coverage` |
@@ -75,7 +75,8 @@ Python 3.
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 
 `.ci/run` installs what it needs and calls `make ci`. The function checks and the flow run
-side by side with 4 and 8 threads. A whole CI run takes about 35 minutes on 15 cores,
-above the 20-minute aim, mainly because of the early sign-off run and the mutants.
+side by side with 4 and 8 threads. A whole CI run took 24 minutes on a clean checkout with
+15 cores, above the 20-minute aim, mainly because of the early sign-off run (9 minutes)
+after the flow.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
