@@ -15,7 +15,7 @@ LOGS := $(BUILD)/logs/asap7/sse_engine/base
 STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
-        report image check clean FORCE
+        report cts global_route detail_route route image check clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -77,14 +77,28 @@ $(eval $(call stage,resize,$(RESULTS)/3_3_resize.odb,scan_stitch,$(RESULTS)/3_2_
 $(eval $(call stage,detail_place,$(RESULTS)/3_4_detail_place.odb,resize,$(RESULTS)/3_3_resize.odb,$(PHYSICAL)))
 $(eval $(call stage,report,$(REPORTS)/placed_summary.txt,detail_place,$(RESULTS)/3_4_detail_place.odb,$(TIMED)))
 
+# clock tree and routing, timed and repaired at SS and FF
+CORNERED := flow/corners.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc flow/stage_report.tcl
+
+$(eval $(call stage,cts,$(RESULTS)/4_1_cts.odb,detail_place,$(RESULTS)/3_4_detail_place.odb,$(CORNERED)))
+$(eval $(call stage,global_route,$(RESULTS)/5_1_grt.odb,cts,$(RESULTS)/4_1_cts.odb,$(CORNERED)))
+$(eval $(call stage,detail_route,$(RESULTS)/5_2_route.odb,global_route,$(RESULTS)/5_1_grt.odb,$(PHYSICAL)))
+
 floorplan: pdn
 place: detail_place
+route: detail_route
 
 # picture of the placed layout
 $(BUILD)/placed.png: $(STAMPS)/detail_place flow/image_dump.tcl flow/image.py
 	IMAGE_DB=$(RESULTS)/3_4_detail_place.odb IMAGE_BOXES=$(BUILD)/placed.boxes \
 		openroad -no_init -exit flow/image_dump.tcl > $(LOGS)/image.log 2>&1
 	$(PYTHON_EXE) flow/image.py $(BUILD)/placed.boxes $@
+
+# clock tree and hold buffers after the tree
+$(BUILD)/cts.png: $(STAMPS)/cts flow/image_dump.tcl flow/image.py
+	IMAGE_DB=$(RESULTS)/4_1_cts.odb IMAGE_BOXES=$(BUILD)/cts.boxes \
+		openroad -no_init -exit flow/image_dump.tcl > $(LOGS)/image_cts.log 2>&1
+	$(PYTHON_EXE) flow/image.py $(BUILD)/cts.boxes $@
 
 image: $(BUILD)/placed.png
 

@@ -15,6 +15,8 @@ style = {
     "tap": (0x909090, 0, False),
     "macro": (0xc03030, 5, False),
     "pin": (0x000000, 0, False),
+    "hold": (0xd0b000, 0, False),
+    "clock": (0x000000, 0, False),
 }
 layout = db.Layout()
 layout.dbu = 0.001

@@ -10,6 +10,10 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]] || [string match ICG* [$master getName]]} {
+        set kind clock
+    } elseif {[string match hold* [$inst getName]]} {
+        set kind hold
     } elseif {[string match SDFH* [$master getName]]} {
         set kind scan
     } elseif {[string match TAPCELL* [$master getName]]} {

@@ -5,3 +5,10 @@ place-timing-driven,global_place (stopped),,,,,,,,
 place-1,detail_place,-171.6,-8212.0,-10.0,0.0997 / 0.10% tiles,not routed,14260.4,57.7,102693
 place-2,detail_place,-7.5,-13.7,-10.0,0.0993 / 0.08% tiles,not routed,14034.9,58.0,100306
 place-3,detail_place,-1.6,-1.6,-10.0,,not routed,10949.6,57.6,74622
+cts-1,cts (stopped before writing),-17.9,-17.9,2.4,,not routed,,60.1,85886
+cts-2,cts,-17.9,-17.9,8.1,,not routed,12000.4,60.1,86019
+cts-3,cts,-17.9,-17.9,8.1,,not routed,12032.7,60.2,86461
+cts-4,cts,-17.9,-17.9,8.1,,not routed,11994.5,60.1,85938
+grt-0,global_route (cts-2 database),-21.6,-21.6,9.1,0,not routed,12017.0,60.1,86222
+grt-1,global_route,-21.6,-21.6,9.4,0,not routed,12011.1,60.1,86149
+route-1,detail_route (stopped in iteration 0),,,,,4624 at 30% of iteration 0,,,

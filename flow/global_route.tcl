@@ -1,0 +1,41 @@
+# global route on M2 to M7, with repair at SS and FF on the routed parasitics
+
+source flow/corners.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+source flow/settings.tcl
+source flow/stage_report.tcl
+
+# Clock nets stay on M5 to M7, where their parasitics were estimated.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# pin_access is left out: on 86,000 cells it had not finished in ten minutes.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+report_stage global_route_before_repair
+
+# repair on the routed parasitics
+set_placement_padding -global -left 0 -right 0
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+check_placement -verbose
+
+# supply pins of new cells
+global_connect
+
+estimate_parasitics -global_routing
+report_stage global_route
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
