@@ -15,7 +15,7 @@ LOGS := $(BUILD)/logs/asap7/sse_engine/base
 STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
-        report cts global_route detail_route route image check clean FORCE
+        report cts global_route detail_route route finish gds image check own signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -57,7 +57,7 @@ TIMED := $(PHYSICAL) constraints/flow.sdc constraints/func.sdc
 
 define stage
 $(STAMPS)/$(1): $(STAMPS)/$(3) $(4) FORCE
-	$$(call write_stamp,$(STAMPS)/$(3) flow/$(1).tcl $(5),$(if $(filter floorplan,$(1)),$(CORE_WIDTH) $(CORE_ROWS)))
+	$$(call write_stamp,$(STAMPS)/$(3) flow/$(1).tcl $(5),)
 
 $(2): $(STAMPS)/$(1)
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -84,9 +84,19 @@ $(eval $(call stage,cts,$(RESULTS)/4_1_cts.odb,detail_place,$(RESULTS)/3_4_detai
 $(eval $(call stage,global_route,$(RESULTS)/5_1_grt.odb,cts,$(RESULTS)/4_1_cts.odb,$(CORNERED)))
 $(eval $(call stage,detail_route,$(RESULTS)/5_2_route.odb,global_route,$(RESULTS)/5_1_grt.odb,$(PHYSICAL)))
 
+$(eval $(call stage,finish,$(RESULTS)/6_final.odb,detail_route,$(RESULTS)/5_2_route.odb,$(PHYSICAL)))
+
+# The stream-out is the stock flow's. The fakerams ship no GDS, so their cells stay empty.
+$(STAMPS)/gds: $(STAMPS)/finish FORCE
+	$(call write_stamp,$(STAMPS)/finish flow/config.mk,$(ASAP7_USE_VT))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
+	$(TIMER) $(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
 floorplan: pdn
 place: detail_place
 route: detail_route
+gds: $(RESULTS)/6_final.gds
 
 # picture of the placed layout
 $(BUILD)/placed.png: $(STAMPS)/detail_place flow/image_dump.tcl flow/image.py

@@ -313,8 +313,11 @@ gate never changes while its latch closes. The few cycles in which the core runs
 the ports have closed do no harm, since no new transfer can be accepted.
 
 fabric_rst_n is the AHB HRESETn, released in step with fabric_clk, and ahb_regs uses it
-directly. Each raw reset also enters a synchronizer in the other domain, where it
-clears only that side's request and acknowledge flops. Held data registers of a
+directly. Each reset also enters a synchronizer in the other domain, where it clears
+only that side's request and acknowledge flops: core_rst_n raw, and fabric_rst_n after
+one fabric_clk register. The port's 1100 ps budget counts from the mean fabric_clk
+arrival, so a path from the port itself into a core synchronizer could not also meet
+the 1250 ps crossing bound; from the register it can (found at global route, run grt-1). Held data registers of a
 crossing have no reset.
 
 The minimum reset length and the behaviour of each reset are given in

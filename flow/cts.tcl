@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
 }
 set tree_net [[[$block findBTerm core_clk] getNet] getName]
 
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+# SLVT buffers: an LVT tree put the registers at 315 to 381 ps at SS, past the 350 ps cap.
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable -repair_clock_nets
 
 foreach {gate sram_clock net} $srams {
@@ -117,31 +118,6 @@ foreach {gate sram_clock net} $srams {
     puts [format "%s on %s: gate %.1f ps, target %.1f ps at the gate" [$gate getName] [$best getName] $gate_delay $target]
 }
 estimate_parasitics -placement
-
-# root delay
-# The plan wants the registers' mean arrival at 330 to 350 ps at SS, level with the port
-# registers of the neighbours. The tree comes out about 330 ps, so one buffer goes between
-# the clock port and the tree's root, and is made weaker until the mean passes 337 ps. A
-# second BUFx12 there added 22 ps and took the mean past 350.
-proc mean_arrival {} {
-    return [lindex [spread [dict values [dict get [clock_arrivals core_clk] ss]]] 1]
-}
-
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set root_x [expr {([$port_box xMax] + 2 * $dbu) / double($dbu)}]
-set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-insert_buffer -net $tree_net -buffer_cell BUFx12_ASAP7_75t_L -location [list $root_x $root_y] \
-    -buffer_name clkbuf_root_delay
-set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
-foreach size {12 10 8 6f 5 4 3 2} {
-    $root_buffer swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set mean [mean_arrival]
-    puts [format "core_clk mean arrival at SS: %.1f ps with a BUFx%s at the root" $mean $size]
-    if {$mean >= 337.0} {
-        break
-    }
-}
 
 # late port registers
 # The leaves under one branch at the west edge clocked the refill registers 69 ps after the

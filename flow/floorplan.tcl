@@ -27,18 +27,14 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Utilization is (standard cells + macros) / core at 54%, with a height of 1.3 widths.
-# The row count is kept at 4 modulo 8, which puts the M4 pins of the north band (R0, MY,
-# flush with the top edge) and of the south band (R180, MX, flush with the bottom) on track.
+# The outline was sized at the RTL freeze for 54% utilization, (standard cells + macros) over
+# the core, with a height of 1.3 widths, and is fixed from then on. The row count is kept at
+# 4 modulo 8, which puts the M4 pins of the north band (R0, MY, flush with the top edge)
+# and of the south band (R180, MX, flush with the bottom) on track.
 set site_width 0.054
 set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / 0.54}]
-set core_width [expr {$site_width * round(sqrt($core_target / 1.3) / $site_width)}]
-set rows [expr {8 * round((1.3 * $core_width / $row_height - 4) / 8.0) + 4}]
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-    set core_width $::env(CORE_WIDTH)
-    set rows $::env(CORE_ROWS)
-}
+set core_width 180.252
+set rows 868
 set core_height [expr {$rows * $row_height}]
 set margin 1.08
 set core_lx $margin

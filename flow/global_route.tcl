@@ -7,7 +7,12 @@ source flow/stage_report.tcl
 
 # Clock nets stay on M5 to M7, where their parasitics were estimated.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# At the platform's flat 0.25, M2 and M3 took 27% and 38% of their tracks and M4 to M7 at
+# most 12%, and the detailed router crowded the pins. Less room on M2 and M3 moves the longer
+# wires up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # pin_access is left out: on 86,000 cells it had not finished in ten minutes.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose

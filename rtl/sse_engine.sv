@@ -68,9 +68,18 @@ module sse_engine #(
         .reset        (core_reset)
     );
 
+    // fabric_rst_n is timed at the port against fabric_clk, with 1100 ps of its 2500 ps
+    // taken outside. It is registered on fabric_clk before it crosses, so that the core's
+    // synchronizer has a register, not the port, at the start of its bounded path.
+    logic fabric_reset_n_registered;
+
+    always_ff @(posedge fabric_clk) begin
+        fabric_reset_n_registered <= fabric_rst_n;
+    end
+
     sync_2ff u_fabric_reset_to_core (
         .clock    (core_clk),
-        .data_in  (fabric_rst_n),
+        .data_in  (fabric_reset_n_registered),
         .data_out (fabric_reset_n_core)
     );
 
