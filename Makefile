@@ -15,7 +15,7 @@ LOGS := $(BUILD)/logs/asap7/sse_engine/base
 STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
-        report cts global_route detail_route route finish gds image check own signoff clean FORCE
+        report cts global_route detail_route route finish gds image check own signoff sources views clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -93,6 +93,23 @@ $(STAMPS)/gds: $(STAMPS)/finish FORCE
 $(RESULTS)/6_final.gds: $(STAMPS)/gds
 	$(TIMER) $(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
+# IR-drop sources from the bump array, committed in signoff/
+sources: $(RESULTS)/2_4_pdn.odb scripts/bump_sources.tcl
+	SOURCES_DB=$< openroad -no_init -exit scripts/bump_sources.tcl
+
+# hand-off views: LEF abstract, SDC, and a Liberty model for each corner, one session each
+VIEWS := $(RESULTS)/sse_engine.lef $(RESULTS)/6_final.sdc $(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine_ff.lib
+
+$(RESULTS)/sse_engine_ff.lib: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
+	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_ff.log; exit 1; }
+
+$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine.lef $(RESULTS)/6_final.sdc &: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
+	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ss $(OPENROAD) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_ss.log; exit 1; }
+
+views: $(VIEWS) $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
+
 floorplan: pdn
 place: detail_place
 route: detail_route
@@ -130,7 +147,7 @@ ci:
 ci-function:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
-	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out $(CI)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/function
 
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the
 # shift-mode registers are checked here with the flow's constraints, which leave scan_en free.

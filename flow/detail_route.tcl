@@ -4,10 +4,17 @@ source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source flow/settings.tcl
 
-# decap
-# Decap has M1 shapes of its own, so it goes into the gaps before routing.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R}
+# decap and fill
+# Decap has M1 shapes of its own, so it goes in before routing, with fillers in the gaps it
+# can't take. Each Vt implant needs its own flavour beside it.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
 global_connect
 
 set_routing_layers -signal M2-M7 -clock M5-M7

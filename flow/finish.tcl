@@ -1,12 +1,10 @@
-# fill, final database, netlist and parasitics
+# final database, netlist and parasitics
 
 source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source flow/settings.tcl
 
-# fill
-# Fillers have no metal but the rails, so they go in after routing. Decap went in before it.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decap and fillers went in before detailed routing.
 check_placement -verbose
 global_connect
 

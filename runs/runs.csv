@@ -12,3 +12,5 @@ cts-4,cts,-17.9,-17.9,8.1,,not routed,11994.5,60.1,85938
 grt-0,global_route (cts-2 database),-21.6,-21.6,9.1,0,not routed,12017.0,60.1,86222
 grt-1,global_route,-21.6,-21.6,9.4,0,not routed,12011.1,60.1,86149
 route-1,detail_route (stopped in iteration 0),,,,,4624 at 30% of iteration 0,,,
+cts-5,cts (SLVT tree),37.8,0.0,7.7,,not routed,11972.8,59.9,85466
+grt-2,global_route,12.8,0.0,9.5,0,not routed,11987.5,60.0,85666
