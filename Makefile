@@ -15,7 +15,7 @@ LOGS := $(BUILD)/logs/asap7/sse_engine/base
 STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
-        report cts global_route detail_route route finish gds image check own signoff sources views clean FORCE
+        report cts global_route detail_route route finish gds image check own own-bad signoff sources views clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -135,6 +135,43 @@ check: $(RESULTS)/3_4_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# own sign-off scripts on the routed design
+# Each writes a log with a last line that says PASS or FAIL; a miss does not stop the others.
+OWN := build/own
+OWN_STA := clock_insertion:ss clock_insertion:ff merge_loop:ss merge_loop:ff cell_share:ss
+
+own: $(STAMPS)/finish
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/summary.txt
+	@for item in $(OWN_STA); do \
+		script=$${item%%:*}; corner=$${item##*:}; \
+		STA_CORNER=$$corner STA_OUT=$(OWN) openroad -no_init -threads 4 -exit scripts/$$script.tcl \
+			> $(OWN)/$${script}_$$corner.log 2>&1; \
+		echo "$$script $$corner: exit $$? | $$(tail -1 $(OWN)/$${script}_$$corner.log)" >> $(OWN)/summary.txt; \
+	done
+	@CHECK_DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
+		echo "check_floorplan: exit $$? | $$(tail -1 $(OWN)/check_floorplan.log)" >> $(OWN)/summary.txt
+	@for script in scan_shift reset_x; do \
+		python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
+		echo "$$script: exit $$? | $$(tail -1 $(OWN)/$$script.log)" >> $(OWN)/summary.txt; \
+	done
+	@cat $(OWN)/summary.txt
+	@! grep -v ': exit 0 |' $(OWN)/summary.txt > /dev/null
+
+# the own scripts on broken inputs, where each must fail
+own-bad: $(STAMPS)/finish
+	scripts/bad_cases.sh
+	@mkdir -p $(OWN)/bad
+	python3 scripts/break_netlist.py --swap-si 3 --output $(OWN)/bad/swap_si.v
+	! python3 scripts/scan_shift.py --netlist $(OWN)/bad/swap_si.v --out $(OWN)/bad/scan_shift
+	python3 scripts/break_netlist.py --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
+	! python3 scripts/reset_x.py --netlist $(OWN)/bad/drop_reset.v --out $(OWN)/bad/reset_x
+
+# the whole sign-off of the routed design, after the own scripts
+signoff: $(RESULTS)/6_final.gds $(VIEWS)
+	-$(MAKE) --no-print-directory own
+	$(SIGNOFF) -j 8
 
 # continuous integration
 # The function checks and the flow run side by side (4 and 8 threads).
