@@ -127,7 +127,11 @@ $(BUILD)/cts.png: $(STAMPS)/cts flow/image_dump.tcl flow/image.py
 		openroad -no_init -exit flow/image_dump.tcl > $(LOGS)/image_cts.log 2>&1
 	$(PYTHON_EXE) flow/image.py $(BUILD)/cts.boxes $@
 
-image: $(BUILD)/placed.png
+# routed layout from the final GDS
+$(BUILD)/routed.png: $(RESULTS)/6_final.gds flow/routed_image.py
+	$(PYTHON_EXE) flow/routed_image.py $< $@
+
+image: $(BUILD)/placed.png $(BUILD)/routed.png
 
 # floorplan and scan targets on the placed design
 check: $(RESULTS)/3_4_detail_place.odb
@@ -168,10 +172,11 @@ own-bad: $(STAMPS)/finish
 	python3 scripts/break_netlist.py --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
 	! python3 scripts/reset_x.py --netlist $(OWN)/bad/drop_reset.v --out $(OWN)/bad/reset_x
 
-# the whole sign-off of the routed design, after the own scripts
+# the whole sign-off of the routed design, after the own scripts; RECORD=--record renews
+# runs/signoff.csv after a change that moves its figures
 signoff: $(RESULTS)/6_final.gds $(VIEWS)
 	-$(MAKE) --no-print-directory own
-	$(SIGNOFF) -j 8
+	$(SIGNOFF) -j 8 $(RECORD)
 
 # continuous integration
 # The function checks and the flow run side by side (4 and 8 threads).

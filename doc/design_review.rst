@@ -47,13 +47,13 @@ DR-8   With one broadcast query vector, 129 rows   serious   Each row carries it
        out of reach.                                         one slot can hold the last row of   peak_cycles_per_query)
                                                              one query and the positive of the
                                                              next.
-DR-9   Static IR drop above 3% with SRAM clocks    serious   SRAM clocks gated by access, bump   first full pass: the ir check
-       running every cycle and one source point              sources as the points where M9      of sign-off, and the power
-       a bump.                                               straps cross each pad, power        report at placement
+DR-9   Static IR drop above 3% with SRAM clocks    serious   SRAM clocks gated by access, bump   run signoff-1 (ir and power):
+       running every cycle and one source point              sources as the points where M9      VDD 4.07% at 54.8 mW, open;
+       a bump.                                               straps cross each pad, power        3 VDD bumps miss the M9 straps
                                                              reported from placement on.
-DR-10  Insertion delay over 350 ps with the clock  serious   core_clk enters on the west edge    first full pass: insertion
-       entering on the north edge.                           at the central band, clock wires    delay at SS and FF after the
-                                                             on M5 and above, SRAM clocks on     clock tree
+DR-10  Insertion delay over 350 ps with the clock  serious   core_clk enters on the west edge    make own on route-2: 295.5 ps
+       entering on the north edge.                           at the central band, clock wires    at most at SS, 199.8 ps at FF
+                                                             on M5 and above, SRAM clocks on     (SLVT tree buffers)
                                                              the register tree.
 DR-11  A registered grad_tready repeats a beat or  serious   grad_tready enables the output      run backpressure (random
        halves the rate.                                      register directly, with a skid      tready patterns, beat-exact)
@@ -89,10 +89,10 @@ R2-2   An asynchronous reset reaching thousands    serious   The reset to synchr
        times lets a refill write land at a                   asserted and released on core_clk   bit-exact query); zero-delay
        reset address, and a gate enable change               edges. Only the port handshake      simulation cannot show the
        as its latch closes.                                  flops assert at once.               skew itself
-R2-3   The neighbours balance their port           serious   The port registers' arrival gets a  not built yet: the clock tree
-       registers to 350 ps while ports are timed             lower limit as well as the cap,     and the check come with the
-       against the block's own mean, so a mean               and port timing is also checked     first full pass
-       of 250 ps hides a hold miss at the fetch              against a neighbour clock at
+R2-3   The neighbours balance their port           serious   The port registers' arrival gets a  make own on route-2
+       registers to 350 ps while ports are timed             lower limit as well as the cap,     (clock_insertion.tcl): mean
+       against the block's own mean, so a mean               and port timing is also checked     262.8 ps, gradient outputs
+       of 250 ps hides a hold miss at the fetch              against a neighbour clock at        miss hold by 31.6 ps, open
        unit and 100 ps of grad_tready budget.                350 ps at SS and its FF value.
 R2-4   Two errors in consecutive core cycles make  serious   Each error is held as a level in    run errors (two and four
        a toggle synchronizer's pulse 1.25 ns                 the core until the fabric side has  consecutive slot addresses

@@ -470,9 +470,12 @@ copy of the top, the same RTL passes all ten testbench runs at 257.4 cycles a qu
 (Verilator with the testbench's own fakeram models). Three streams were linted and
 elaborated only.
 
-Outline. At one stream the core is 179.982 um wide and 234.360 um high (42,181 um2),
-from 54% utilization at the first floorplan (53.9% measured). The die adds 1.08 um on
-each side. The outline follows the netlist until RTL freeze.
+Outline and RTL freeze. The RTL is frozen at commit bfc9378, the commit that registers
+fabric_rst_n before its core synchronizer. At that RTL the netlist gives 54% utilization
+with a core of 180.252 um by 234.360 um (42,243.9 um2, 868 rows). The die adds 1.08 um on
+each side, so it is 182.412 um by 236.520 um (43,144.1 um2). This outline is fixed in
+``flow/floorplan.tcl`` and does not grow. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 Verification plan
 -----------------

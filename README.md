@@ -6,48 +6,61 @@ and alias sampler, gathers their BF16 embedding rows from eight row banks, takes
 products against the query, reduces the corrected logits to a log-sum-exp, and streams a
 BF16 gradient for every item, the positive's gradient, and the query's LSE and loss. The
 block `sse_engine` is one flat ASAP7 level with ten SRAM macros, built for 800 MHz at SS
-(0.63 V, 100 C). The design is not signed off yet: it has been taken through clock tree
-synthesis and global routing.
+(0.63 V, 100 C). The design is not signed off: the first full pass reached GDS, and its
+sign-off run leaves the static IR drop, two electrical items and the two throughput goals
+open.
 
-![Placed layout at one gather stream (run place-3)](runs/placed.png)
+![Routed layout, signal wires on M3 (blue) and M4 (red), SRAMs in grey (run route-2)](runs/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (arithmetic, pipeline, clocks,
 floorplan, verification plan) and [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers, resets). The review table is [doc/design_review.rst](doc/design_review.rst).
 
+The RTL is frozen at commit bfc9378. The core outline is fixed at 180.252 x 234.360 um
+(42,243.9 um2), the die at 182.412 x 236.520 um (43,144.1 um2); later RTL changes need a
+reason from a report, a review finding or a failing test.
+
 ## Targets and results
 
-Figures come from run place-3 (runs/07_one_stream.rst) at commit f73a7fa, from runs cts-4
-and grt-1 (runs/08_clock_tree.rst, runs/09_global_route.rst) at commit 3aa87e7, and from
-the sign-off checks named, all at the same RTL. Timing at placement uses ideal clocks and
-placement parasitics, and after global route the router's estimated parasitics. Figures
-that rest on the typical-only fakeram Liberty are estimates.
+Figures come from the first full pass (runs/10_first_full_pass.rst) at commit bfc9378's
+RTL: sign-off run signoff-1 on the routed design (both modes, SS, TT and FF, extracted
+parasitics), the own scripts of `make own` on the same database, and runs cts-5, grt-2 and
+route-2. Figures that rest on the typical-only fakeram Liberty are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1250 ps at SS | setup WNS -1.6 ps at placement; -21.6 ps at global route, one endpoint (fabric_rst_n into its core synchronizer) | place-3, grt-1 |
-| merge loop | closes with no exception | setup +53.4 ps at SS after global route; +88.7 ps at SS and +591.4 ps at FF after the tree, hold +38.7 and +13.5 ps | grt-1, cts-4 |
-| hold | met at SS and FF, 10 ps uncertainty | +21.9 ps at SS, +9.4 ps at FF after global route | grt-1 |
-| core clock insertion delay | 350 ps or less at SS | mean 340.0 ps at SS (319 to 385 ps over 12,362 registers), 208.8 ps at FF | cts-4 |
-| port budgets, derates, uncertainty | as locked | early sign-off PARTIAL: sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3, taps 2 of 2 | `signoff --early` |
-| SLVT share | 32% or less | 10.1% of placed cells | place-3 |
-| utilization | 54% at floorplan | 53.9% at floorplan, 57.6% placed | place-3 |
-| outline | height 1.3 times width | 179.982 x 234.360 um core (1.302) | place-3 |
-| size | about 50,000 placed cells | 74,622 placed (GATHER_STREAMS = 1) | place-3 |
-| static IR drop | 3% per rail | not run | open |
+| core clock | 1250 ps at SS | setup WNS +26.0 ps at SS, +369.9 ps at FF (func); shift +667.9 ps; TNS 0 | signoff-1 |
+| hold | met at SS and FF, 10 ps uncertainty | +23.4 ps at SS, +4.4 ps at FF, both modes; TNS 0 | signoff-1 |
+| merge loop | closes with no exception | setup +192.5 ps at SS, +645.2 ps at FF; hold +98.1 and +42.0 ps | `make own` |
+| core clock insertion delay | 350 ps or less at SS | 233.9 to 295.5 ps at SS (mean 258.9), 152.5 to 199.8 ps at FF | `make own` |
+| port registers' arrival (review case R2-3) | mean 330 to 350 ps at SS | 262.8 ps: missed; gradient outputs miss hold by 31.6 ps (SS) and 34.8 ps (FF) against a neighbour clocked at 350 ps | `make own` |
+| port registers near the mean | 5% of the period | 36.7 ps port skew; clock skew 61.7 ps | signoff-1 |
+| slew and port buffers | Liberty and SDC limits, a buffer at each port | 9 pins over 320 ps at SS (worst 408.5 ps); 58 ports without a buffer | signoff-1 |
+| static IR drop | 3% per rail | VDD 4.07% (28.5 mV), VSS within 3% | signoff-1 |
+| power | reported | 54.8 mW on the workload run (SRAMs 24.1, clock 10.5, leakage 1.5) | signoff-1 |
+| SLVT share | 32% or less | 11.6% of cells (9.5% of area) | `make own` |
+| utilization | 54% at floorplan | 54.0% at floorplan, 59.96% routed | `make check`, signoff-1 |
+| outline | height 1.3 times width | 180.252 x 234.360 um core (1.300) | `make own` |
+| size | about 50,000 placed cells | 85,666 routed cells (GATHER_STREAMS = 1), 74,058 synthesized | signoff-1 |
+| routing, DRC, LVS, antenna | clean | 0 router violations; DRC clean on the 92 windows that the deck ran; LVS by traced metal clean | signoff-1 |
+| scan | 8 chains, no mixed clocks | 7 core chains (1,761 to 1,766 flops), 1 fabric chain (263); shift simulation passes | `make own` |
+| reset | no unknown control output | none in 600 core cycles after reset | `make own` |
 | cycles a query, random draws | 300 or less (at two streams) | 514.4 at one stream; 257.4 with the default set to 2 in a local copy | bench, workload run |
 | cycles a query, no conflicts | 260 or less (at two streams) | 514.4 at one stream; 257.4 with the default set to 2 in a local copy | bench, workload run |
-| results | bit-exact against the model | 10 of 10 testbench runs pass | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor changes no output (see below) | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 100% of 1,236 lines and 618 branches, with two listed exclusions | `signoff --only coverage` |
+| results | bit-exact against the model | 10 of 10 runs pass on the RTL and, from random starts, on both netlists | signoff-1 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor changes no output (see below) | signoff-1 |
+| coverage | 90% of lines and branches | 100% of 1,238 lines and 618 branches, with listed exclusions | signoff-1 |
 
 The one surviving mutant holds a bit of the leading-zero count in the last FP32 adder of
 the dot stream at 1. It changes the count only for an adder sum of 2 or 3, which no pair of
 operands gives, so no test can catch it; the proof of this was not completed by the tool.
 
-Open items, each with its reason, are listed in signoff/pending. The size parameter was set
-to one stream because it comes nearest the planned cell count (doc/plan.rst,
-Implementation), so the two throughput goals, which are stated at two streams, stay open.
+Open items, each with its reason, are listed in signoff/pending, and the record of the
+pass names the next fix for each: M9 straps matched to the bump pitch for the IR drop, an
+ECO for the slew and the port buffers, and a later clock for the port registers. The size
+parameter was set to one stream because it comes nearest the planned cell count
+(doc/plan.rst, Implementation), so the two throughput goals, which are stated at two
+streams, stay open.
 
 ## Layout
 
@@ -58,28 +71,42 @@ Implementation), so the two throughput goals, which are stated at two streams, s
 | model/ | bit-exact Python model, its self-check and the vector generator |
 | tests/cases/ | vectors generated by model/gen_cases.py |
 | constraints/ | SDC for the func and shift modes, and the flow's constraints |
-| flow/ | ORFS synthesis settings and the Tcl stages from floorplan to global routing |
-| scripts/ | floorplan and scan target check |
+| flow/ | ORFS synthesis settings and the Tcl stages from floorplan to GDS and the hand-off views |
+| scripts/ | own sign-off scripts: clock insertion and port timing, merge loop, cell shares, floorplan and scan targets, scan shift and reset simulations, IR-drop sources |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | runs/ | run table and run records |
 
 ## Running
 
-The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts
-with the ASAP7 platform (`FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator and
-Python 3.
+The project needs the installed `signoff` command (its sign-off; only SIGNOFF PASS is
+signed off), OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
+read_slang, OpenROAD, KLayout's Python module (`PYTHON_EXE`), Verilator, Icarus Verilog
+and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check and vector check, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the placement checks, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-check and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the placement checks, the floorplan check and `signoff run --early` on the placed database |
 | `make place` | synthesis through detailed placement, into build/flow |
 | `make cts global_route` | clock tree and global routing, timed and repaired at SS and FF |
-| `make report check image` | placed timing and power, the floorplan and scan check, and the layout picture |
+| `make route finish gds` | decap and fill, detailed routing, the final database, DEF, netlist and SPEF, and the GDS |
+| `make views` | hand-off views: GDS, LEF abstract, SDC, Liberty at SS and FF, netlist and SPEF |
+| `make own` | the own sign-off scripts on the routed design (summary in build/own) |
+| `make own-bad` | the own scripts on broken inputs, where each must fail |
+| `make signoff` | the whole flow from a clean checkout to GDS, the own scripts, and `signoff run` in full (`RECORD=--record` renews runs/signoff.csv) |
+| `make report check image` | placed timing and power, the floorplan and scan check, and the layout pictures |
+| `make sources` | regenerates signoff/power_sources.toml, the IR-drop sources of the bump array |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
+
+Detailed routing takes about 100 minutes and 30 GB on 8 threads, and a whole sign-off run
+about 31 minutes.
 
 `.ci/run` installs what it needs and calls `make ci`. The function checks and the flow run
 side by side with 4 and 8 threads. A whole CI run took 24 minutes on a clean checkout with
 15 cores, above the 20-minute aim, mainly because of the early sign-off run (9 minutes)
 after the flow.
 
-The design is one flat level, so flat timing across a hierarchy does not apply.
+The design is one flat level, so flat timing across a hierarchy does not apply. The own
+scripts cover what sign-off does not measure: insertion delay at SS and FF against the
+cap, the port registers' arrival window and a neighbour-clock check of the ports, the
+merge loop's slack at each corner, the SLVT share, the floorplan and scan targets, a scan
+shift simulation of every chain and a four-state reset simulation.
