@@ -15,7 +15,7 @@ LOGS := $(BUILD)/logs/asap7/sse_engine/base
 STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
-        report cts global_route detail_route route finish gds image check own own-bad signoff sources views clean FORCE
+        report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -84,7 +84,8 @@ $(eval $(call stage,cts,$(RESULTS)/4_1_cts.odb,detail_place,$(RESULTS)/3_4_detai
 $(eval $(call stage,global_route,$(RESULTS)/5_1_grt.odb,cts,$(RESULTS)/4_1_cts.odb,$(CORNERED)))
 $(eval $(call stage,detail_route,$(RESULTS)/5_2_route.odb,global_route,$(RESULTS)/5_1_grt.odb,$(PHYSICAL)))
 
-$(eval $(call stage,finish,$(RESULTS)/6_final.odb,detail_route,$(RESULTS)/5_2_route.odb,$(PHYSICAL)))
+$(eval $(call stage,eco,$(RESULTS)/5_3_eco.odb,detail_route,$(RESULTS)/5_2_route.odb,$(CORNERED) flow/eco_extract.tcl))
+$(eval $(call stage,finish,$(RESULTS)/6_final.odb,eco,$(RESULTS)/5_3_eco.odb,$(PHYSICAL)))
 
 # The stream-out is the stock flow's. The fakerams ship no GDS, so their cells stay empty.
 $(STAMPS)/gds: $(STAMPS)/finish FORCE

@@ -239,3 +239,22 @@ merge-loop path's cells made slow (-479.7 ps), a multicycle and a false path put
 loop, half the RVT cells swapped to SLVT (45.7%), one chain's SI and D swapped (chain 3
 fails at ``u_grad_pass.stall_queue[37]``), and query_tready's flop without its asynchronous
 reset ("query_tready low at once, before any clock edge ... value x").
+
+ECO, run eco-1
+--------------
+
+``flow/eco.tcl`` (``make eco``, between detailed routing and ``make finish``) works on the
+routed database of route-2 with parasitics extracted in a session of its own (extraction
+drops the router's patches). It puts a BUFx4 just inside the core beside each port whose
+net meets logic (55 ports; sign-off counted 58, which the next run will show), repairs
+slew (13 buffers on 7 nets, the same 9 pins that sign-off reported at 320 ps) and hold
+(6 buffers), legalizes, strips the wires of every net on a new, resized or moved cell
+(212 cells moved, 493 nets) and routes again. Locking the unchanged cells, as first
+written, left the detailed placer unable to place any new cell (DPL-0036), so legalization
+may move neighbours and their nets are routed again.
+
+At the time of this record the run was in its third routing iteration, at 104
+violations. Every iteration still covers the whole die (about 20 minutes each, after 12
+minutes of pin access), so the sign-off after it would not have finished within this
+pass, and the figures above are those of route-2 without the ECO. Next, the router should be limited to the changed region, or the ECO's
+changes moved ahead of detailed routing, where the cost is nil.
