@@ -84,8 +84,11 @@ $(eval $(call stage,cts,$(RESULTS)/4_1_cts.odb,detail_place,$(RESULTS)/3_4_detai
 $(eval $(call stage,global_route,$(RESULTS)/5_1_grt.odb,cts,$(RESULTS)/4_1_cts.odb,$(CORNERED)))
 $(eval $(call stage,detail_route,$(RESULTS)/5_2_route.odb,global_route,$(RESULTS)/5_1_grt.odb,$(PHYSICAL)))
 
+$(eval $(call stage,finish,$(RESULTS)/6_final.odb,detail_route,$(RESULTS)/5_2_route.odb,$(PHYSICAL)))
+
+# The ECO stage stands beside the chain until its routing completes (run eco-1 stopped on
+# DRT-1231); make finish takes the routed database as it is.
 $(eval $(call stage,eco,$(RESULTS)/5_3_eco.odb,detail_route,$(RESULTS)/5_2_route.odb,$(CORNERED) flow/eco_extract.tcl))
-$(eval $(call stage,finish,$(RESULTS)/6_final.odb,eco,$(RESULTS)/5_3_eco.odb,$(PHYSICAL)))
 
 # The stream-out is the stock flow's. The fakerams ship no GDS, so their cells stay empty.
 $(STAMPS)/gds: $(STAMPS)/finish FORCE

@@ -243,7 +243,7 @@ reset ("query_tready low at once, before any clock edge ... value x").
 ECO, run eco-1
 --------------
 
-``flow/eco.tcl`` (``make eco``, between detailed routing and ``make finish``) works on the
+``flow/eco.tcl`` (``make eco``, which ``make finish`` does not yet wait for) works on the
 routed database of route-2 with parasitics extracted in a session of its own (extraction
 drops the router's patches). It puts a BUFx4 just inside the core beside each port whose
 net meets logic (55 ports; sign-off counted 58, which the next run will show), repairs
@@ -253,8 +253,19 @@ slew (13 buffers on 7 nets, the same 9 pins that sign-off reported at 320 ps) an
 written, left the detailed placer unable to place any new cell (DPL-0036), so legalization
 may move neighbours and their nets are routed again.
 
-At the time of this record the run was in its third routing iteration, at 104
-violations. Every iteration still covers the whole die (about 20 minutes each, after 12
-minutes of pin access), so the sign-off after it would not have finished within this
-pass, and the figures above are those of route-2 without the ECO. Next, the router should be limited to the changed region, or the ECO's
+The router's third iteration stopped the run at once:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 104.
+   [ERROR DRT-1231] Pin g_stream\[0\].u_dot_stream.u_beat_sum.lane_2\[380\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 124 DRT-1231
+
+The first two iterations had taken about 20 minutes each, after 12 minutes of pin access,
+because every iteration still covers the whole die. No database was written, so the
+figures above are those of route-2 and signoff-1 without the ECO. The scan input named
+belongs to a flop whose neighbours the legalizer moved. Next, the nets of every pin that
+the router reports without an access point lose their wires as well and the route is run
+again, and the router should be limited to the changed region, or the ECO's changes moved
+ahead of detailed routing, where they cost nothing. Next, the router should be limited to the changed region, or the ECO's
 changes moved ahead of detailed routing, where the cost is nil.

@@ -16,3 +16,4 @@ cts-5,cts (SLVT tree),37.8,0.0,7.7,,not routed,11972.8,59.9,85466
 grt-2,global_route,12.8,0.0,9.5,0,not routed,11987.5,60.0,85666
 route-2,detail_route and finish,,,,0,0,11782.7,59.96,85666
 signoff-1,signoff (routed; func and shift at SS TT FF),26.0,0.0,4.4,0,0,11782.7,59.96,85666
+eco-1,eco (stopped: DRT-1231 in routing iteration 2),,,,,104 after iteration 1,,,

@@ -57,9 +57,9 @@ operands gives, so no test can catch it; the proof of this was not completed by 
 
 Open items, each with its reason, are listed in signoff/pending, and the record of the
 pass names the next fix for each: M9 straps matched to the bump pitch for the IR drop, the
-ECO stage for the slew and the port buffers (its first run, eco-1, had not finished
-routing when the pass was recorded, so the figures above are without it), and a later
-clock for the port registers. The size
+ECO stage for the slew and the port buffers (its first run, eco-1, stopped in detailed
+routing on a pin without an access point, so the figures above are without it), and a
+later clock for the port registers. The size
 parameter was set to one stream because it comes nearest the planned cell count
 (doc/plan.rst, Implementation), so the two throughput goals, which are stated at two
 streams, stay open.
@@ -90,7 +90,8 @@ and Python 3.
 | `make ci` | the test command: model self-check and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the placement checks, the floorplan check and `signoff run --early` on the placed database |
 | `make place` | synthesis through detailed placement, into build/flow |
 | `make cts global_route` | clock tree and global routing, timed and repaired at SS and FF |
-| `make route eco finish gds` | decap and fill, detailed routing, the ECO (port buffers, slew and hold repair, changed nets routed again), the final database, DEF, netlist and SPEF, and the GDS |
+| `make route finish gds` | decap and fill, detailed routing, the final database, DEF, netlist and SPEF, and the GDS |
+| `make eco` | the ECO on the routed database (port buffers, slew and hold repair, changed nets routed again); not yet in the chain to GDS, since its first run stopped in routing |
 | `make views` | hand-off views: GDS, LEF abstract, SDC, Liberty at SS and FF, netlist and SPEF |
 | `make own` | the own sign-off scripts on the routed design (summary in build/own) |
 | `make own-bad` | the own scripts on broken inputs, where each must fail |
