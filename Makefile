@@ -14,8 +14,8 @@ REPORTS := $(BUILD)/reports/asap7/sse_engine/base
 LOGS := $(BUILD)/logs/asap7/sse_engine/base
 STAMPS := $(BUILD)/stamps
 
-.PHONY: ci ci-function ci-layout all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
-        report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views clean FORCE
+.PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
+        report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -70,8 +70,8 @@ endef
 $(eval $(call stage,floorplan,$(RESULTS)/2_1_floorplan.odb,synth,$(RESULTS)/1_2_yosys.v,$(PHYSICAL) flow/pins.tcl))
 $(eval $(call stage,scan_insert,$(RESULTS)/2_2_scan.odb,floorplan,$(RESULTS)/2_1_floorplan.odb,$(PHYSICAL)))
 $(eval $(call stage,tapcell,$(RESULTS)/2_3_tapcell.odb,scan_insert,$(RESULTS)/2_2_scan.odb,$(PHYSICAL)))
-$(eval $(call stage,pdn,$(RESULTS)/2_4_pdn.odb,tapcell,$(RESULTS)/2_3_tapcell.odb,$(PHYSICAL)))
-$(eval $(call stage,global_place,$(RESULTS)/3_1_global_place.odb,pdn,$(RESULTS)/2_4_pdn.odb,$(TIMED) flow/pins.tcl))
+$(eval $(call stage,pdn,$(RESULTS)/2_4_pdn.odb,tapcell,$(RESULTS)/2_3_tapcell.odb,$(PHYSICAL) flow/bumps.tcl))
+$(eval $(call stage,global_place,$(RESULTS)/3_1_global_place.odb,pdn,$(RESULTS)/2_4_pdn.odb,$(TIMED) flow/pins.tcl flow/port_buffers.tcl))
 $(eval $(call stage,scan_stitch,$(RESULTS)/3_2_scan_stitch.odb,global_place,$(RESULTS)/3_1_global_place.odb,$(TIMED)))
 $(eval $(call stage,resize,$(RESULTS)/3_3_resize.odb,scan_stitch,$(RESULTS)/3_2_scan_stitch.odb,$(TIMED)))
 $(eval $(call stage,detail_place,$(RESULTS)/3_4_detail_place.odb,resize,$(RESULTS)/3_3_resize.odb,$(PHYSICAL)))
@@ -80,15 +80,14 @@ $(eval $(call stage,report,$(REPORTS)/placed_summary.txt,detail_place,$(RESULTS)
 # clock tree and routing, timed and repaired at SS and FF
 CORNERED := flow/corners.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc flow/stage_report.tcl
 
-$(eval $(call stage,cts,$(RESULTS)/4_1_cts.odb,detail_place,$(RESULTS)/3_4_detail_place.odb,$(CORNERED)))
+$(eval $(call stage,cts,$(RESULTS)/4_1_cts.odb,detail_place,$(RESULTS)/3_4_detail_place.odb,$(CORNERED) flow/scan_order.tcl))
 $(eval $(call stage,global_route,$(RESULTS)/5_1_grt.odb,cts,$(RESULTS)/4_1_cts.odb,$(CORNERED)))
 $(eval $(call stage,detail_route,$(RESULTS)/5_2_route.odb,global_route,$(RESULTS)/5_1_grt.odb,$(PHYSICAL)))
 
-$(eval $(call stage,finish,$(RESULTS)/6_final.odb,detail_route,$(RESULTS)/5_2_route.odb,$(PHYSICAL)))
+# what is left after routing, repaired on the routed database
+$(eval $(call stage,eco,$(RESULTS)/5_3_eco.odb,detail_route,$(RESULTS)/5_2_route.odb,$(CORNERED) flow/eco_extract.tcl flow/port_buffers.tcl))
 
-# The ECO stage stands beside the chain until its routing completes (run eco-1 stopped on
-# DRT-1231); make finish takes the routed database as it is.
-$(eval $(call stage,eco,$(RESULTS)/5_3_eco.odb,detail_route,$(RESULTS)/5_2_route.odb,$(CORNERED) flow/eco_extract.tcl))
+$(eval $(call stage,finish,$(RESULTS)/6_final.odb,eco,$(RESULTS)/5_3_eco.odb,$(PHYSICAL)))
 
 # The stream-out is the stock flow's. The fakerams ship no GDS, so their cells stay empty.
 $(STAMPS)/gds: $(STAMPS)/finish FORCE
@@ -98,21 +97,37 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds
 	$(TIMER) $(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # IR-drop sources from the bump array, committed in signoff/
-sources: $(RESULTS)/2_4_pdn.odb scripts/bump_sources.tcl
+sources: $(RESULTS)/2_4_pdn.odb scripts/bump_sources.tcl flow/bumps.tcl
 	SOURCES_DB=$< openroad -no_init -exit scripts/bump_sources.tcl
 
 # hand-off views: LEF abstract, SDC, and a Liberty model for each corner, one session each
-VIEWS := $(RESULTS)/sse_engine.lef $(RESULTS)/6_final.sdc $(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine_ff.lib
+VIEWS := $(RESULTS)/sse_engine.lef $(RESULTS)/6_final_func.sdc $(RESULTS)/6_final_shift.sdc \
+	$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine_tt.lib $(RESULTS)/sse_engine_ff.lib
+
+$(RESULTS)/6_final_func.sdc $(RESULTS)/6_final_shift.sdc: $(RESULTS)/6_final_%.sdc: $(STAMPS)/finish flow/views.tcl constraints/%.sdc
+	RESULTS_DIR=$(RESULTS) VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
 $(RESULTS)/sse_engine_ff.lib: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_ff.log; exit 1; }
 
-$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine.lef $(RESULTS)/6_final.sdc &: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
+$(RESULTS)/sse_engine_tt.lib: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
+	RESULTS_DIR=$(RESULTS) VIEW_CORNER=tt $(OPENROAD) flow/views.tcl > $(LOGS)/views_tt.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_tt.log; exit 1; }
+
+$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine.lef &: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ss $(OPENROAD) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_ss.log; exit 1; }
 
 views: $(VIEWS) $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
+
+# the views against the routed block, with a last line that says PASS or FAIL
+views-check: $(VIEWS)
+	RESULTS_DIR=$(RESULTS) CHECK_OUT=$(BUILD)/views_check CHECK_THREADS=4 openroad -no_init -exit \
+		scripts/check_views.tcl > $(LOGS)/views_check.log 2>&1 \
+		|| { grep -E '^(MISS|ERROR)' $(LOGS)/views_check.log; tail -1 $(LOGS)/views_check.log; exit 1; }
+	@tail -1 $(LOGS)/views_check.log
 
 floorplan: pdn
 place: detail_place
@@ -160,6 +175,9 @@ own: $(STAMPS)/finish
 	done
 	@CHECK_DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
 		echo "check_floorplan: exit $$? | $$(tail -1 $(OWN)/check_floorplan.log)" >> $(OWN)/summary.txt
+	@HOLD_DB=$(RESULTS)/6_final.odb HOLD_OUT=$(OWN)/hold_buffers.txt openroad -no_init -threads 4 -exit \
+		scripts/hold_buffers.tcl > $(OWN)/hold_buffers.log 2>&1; \
+		echo "hold_buffers: exit $$? | $$(tail -1 $(OWN)/hold_buffers.log)" >> $(OWN)/summary.txt
 	@for script in scan_shift reset_x; do \
 		python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
 		echo "$$script: exit $$? | $$(tail -1 $(OWN)/$$script.log)" >> $(OWN)/summary.txt; \
@@ -176,10 +194,11 @@ own-bad: $(STAMPS)/finish
 	python3 scripts/break_netlist.py --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
 	! python3 scripts/reset_x.py --netlist $(OWN)/bad/drop_reset.v --out $(OWN)/bad/reset_x
 
-# the whole sign-off of the routed design, after the own scripts; RECORD=--record renews
+# the whole sign-off of the routed design, after the own scripts, their broken inputs and the
+# views check; RECORD=--record renews
 # runs/signoff.csv after a change that moves its figures
 signoff: $(RESULTS)/6_final.gds $(VIEWS)
-	-$(MAKE) --no-print-directory own
+	-$(MAKE) --no-print-directory -k -j 3 own own-bad views-check
 	$(SIGNOFF) -j 8 $(RECORD)
 
 # continuous integration
@@ -195,12 +214,18 @@ ci-function:
 	python3 model/gen_cases.py --check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/function
 
+# The checks of the placed design run side by side once placement is done.
+ci-layout: $(RESULTS)/3_4_detail_place.odb
+	$(MAKE) --no-print-directory -j 4 ci-place-func ci-place-flow ci-floorplan ci-early
+
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the
 # shift-mode registers are checked here with the flow's constraints, which leave scan_en free.
-ci-layout: $(RESULTS)/3_4_detail_place.odb
-	for sdc in func flow; do \
-		CHECK_DB=$< CHECK_SDC=constraints/$$sdc.sdc $(OPENROAD) flow/place_checks.tcl \
-			> $(LOGS)/place_checks_$$sdc.log 2>&1 || { tail -20 $(LOGS)/place_checks_$$sdc.log; exit 1; }; \
-	done
+ci-place-func ci-place-flow: ci-place-%:
+	CHECK_DB=$(RESULTS)/3_4_detail_place.odb CHECK_SDC=constraints/$*.sdc openroad -no_init -threads 2 -exit \
+		flow/place_checks.tcl > $(LOGS)/place_checks_$*.log 2>&1 || { tail -20 $(LOGS)/place_checks_$*.log; exit 1; }
+
+ci-floorplan:
 	CHECK_DB=$(RESULTS)/3_4_detail_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-early:
 	$(SIGNOFF) --early $(RESULTS)/3_4_detail_place.odb -j 4 --out $(CI)/early

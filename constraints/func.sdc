@@ -43,23 +43,60 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set core_ref [at_mean_arrival core_clk]
 set fabric_ref [at_mean_arrival fabric_clk]
 
+# neighbour offset
+# The fetch unit and the gradient writer clock their port registers at 350 ps at SS, later than
+# our own mean arrival, which the port budgets count from. The difference is added where it
+# tightens a budget (input setup, output hold) and left out where it would loosen one. At TT
+# and FF the neighbours' latency is 350 ps scaled by our own tree's TT and FF to SS ratios of
+# run signoff-1 (0.767 and 0.641). The flow's two-corner session takes the larger offset.
+# The own neighbour-clock check sets sse_locked_budgets and adds the neighbours' clocks itself.
+proc neighbour_offset {} {
+    set latency {slow 350.0 typical 268.0 fast 224.0}
+    if {([info exists ::sse_locked_budgets] && $::sse_locked_budgets)
+        || !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+        return 0.0
+    }
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set offset 0.0
+    dict for {corner seconds} $means {
+        set role [corner_role $corner]
+        set mean [sta::time_sta_ui $seconds]
+        set offset [expr {max($offset, [dict get $latency $role] - $mean)}]
+    }
+    return $offset
+}
+
+proc corner_role {corner} {
+    foreach name [list $corner [array get ::env SIGNOFF_ROLE] [array get ::env VIEW_CORNER] [array get ::env STA_CORNER]] {
+        set name [string tolower [lindex $name end]]
+        switch -regexp -- $name {
+            {^(ss|slow)$} { return slow }
+            {^(tt|typical)$} { return typical }
+            {^(ff|fast)$} { return fast }
+        }
+    }
+    error "no process corner known for the timing corner $corner"
+}
+
+set neighbour_ps [neighbour_offset]
+
 # query stream, west
 set_input_delay {*}$core_ref -min 0 [get_ports {query_tdata[*] query_tuser[*] query_tlast query_tvalid}]
-set_input_delay {*}$core_ref -max 500 [get_ports {query_tdata[*] query_tuser[*] query_tlast query_tvalid}]
-set_output_delay {*}$core_ref -min 0 [get_ports query_tready]
+set_input_delay {*}$core_ref -max [expr {500 + $neighbour_ps}] [get_ports {query_tdata[*] query_tuser[*] query_tlast query_tvalid}]
+set_output_delay {*}$core_ref -min [expr {-$neighbour_ps}] [get_ports query_tready]
 set_output_delay {*}$core_ref -max 500 [get_ports query_tready]
 
 # refill stream, west
 set_input_delay {*}$core_ref -min 0 [get_ports {refill_tdata[*] refill_tuser[*] refill_tlast refill_tvalid}]
-set_input_delay {*}$core_ref -max 450 [get_ports {refill_tdata[*] refill_tuser[*] refill_tlast refill_tvalid}]
-set_output_delay {*}$core_ref -min 0 [get_ports refill_tready]
+set_input_delay {*}$core_ref -max [expr {450 + $neighbour_ps}] [get_ports {refill_tdata[*] refill_tuser[*] refill_tlast refill_tvalid}]
+set_output_delay {*}$core_ref -min [expr {-$neighbour_ps}] [get_ports refill_tready]
 set_output_delay {*}$core_ref -max 450 [get_ports refill_tready]
 
 # gradient stream, east
-set_output_delay {*}$core_ref -min 0 [get_ports {grad_tdata[*] grad_tuser[*] grad_tlast grad_tvalid}]
+set_output_delay {*}$core_ref -min [expr {-$neighbour_ps}] [get_ports {grad_tdata[*] grad_tuser[*] grad_tlast grad_tvalid}]
 set_output_delay {*}$core_ref -max 625 [get_ports {grad_tdata[*] grad_tuser[*] grad_tlast grad_tvalid}]
 set_input_delay {*}$core_ref -min 0 [get_ports grad_tready]
-set_input_delay {*}$core_ref -max 625 [get_ports grad_tready]
+set_input_delay {*}$core_ref -max [expr {625 + $neighbour_ps}] [get_ports grad_tready]
 
 # AHB-Lite, north; HRESETn is released in step with fabric_clk
 set_input_delay {*}$fabric_ref -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*] fabric_rst_n}]

@@ -158,6 +158,9 @@ dict for {name branch} $late_branches {
 estimate_parasitics -placement
 
 detailed_placement
+
+source flow/scan_order.tcl
+order_scan_chains $::env(REPORTS_DIR)/scan_chains.txt $::env(REPORTS_DIR)/scan_chains_cts.txt
 estimate_parasitics -placement
 
 # port budgets from the built tree
@@ -170,7 +173,7 @@ read_sdc constraints/flow.sdc
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 report_worst_slack -max
 report_worst_slack -min
 

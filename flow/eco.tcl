@@ -1,5 +1,5 @@
-# ECO on the routed database: a buffer at each port that meets logic, slew repair, and the
-# changed nets routed again
+# ECO on the routed database: a buffer at each port that meets logic, slew and hold repair,
+# and the changed nets routed again. With nothing to repair, the database passes unchanged.
 
 # Extraction drops the router's patches, so it runs in a session of its own.
 exec openroad -no_init -threads 8 -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
@@ -18,6 +18,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
+source flow/port_buffers.tcl
+set bare [llength [unbuffered_ports]]
+set slews [sta::max_slew_violation_count]
+set hold [worst_slack -min]
+set setup [worst_slack -max]
+puts [format "before the ECO: %d ports meet logic, %d slew pins, hold %.1f ps, setup %.1f ps" \
+    $bare $slews $hold $setup]
+if {$bare == 0 && $slews == 0 && $hold >= 0} {
+    puts "nothing to repair"
+    write_db $::env(RESULTS_DIR)/5_3_eco.odb
+    exit
+}
+
 # Cells that legalization moves, and new and resized cells, get their nets routed again.
 # Locking the rest left the detailed placer unable to place any new cell (DPL-0036).
 set masters {}
@@ -29,60 +42,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# port buffers
-# Sign-off wants a buffer or a register at every port. Inputs that fan out into logic, and
-# outputs that logic drives, get a BUFx4 just inside the core beside the pin.
-proc is_buffer_or_register {master} {
-    return [expr {[$master isSequential] || [regexp {^(BUF|HB|INV)} [$master getName]]}]
-}
-
-proc port_location {bterm} {
-    global dbu block
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set inset [expr {2 * $dbu}]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-set buffered 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in {core_clk fabric_clk}} {
-        continue
-    }
-    set needs 0
-    if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm [$net getITerms] {
-            if {![is_buffer_or_register [[$iterm getInst] getMaster]]} {
-                set needs 1
-            }
-        }
-    } else {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && ![is_buffer_or_register [[$driver getInst] getMaster]]} {
-            set needs 1
-        }
-    }
-    if {$needs} {
-        set name [string map {[ _ ] _} [$bterm getName]]
-        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location [port_location $bterm] \
-            -buffer_name port_buffer_$name
-        incr buffered
-    }
-}
-puts "port buffers: $buffered"
+puts "port buffers: [add_port_buffers]"
 
 # slew, and hold on the nets that the buffers split
 repair_design
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 detailed_placement
 check_placement -verbose
 
 # Their nets lose their wires, so that the router takes them afresh.
 set touched {}
+set changed_insts {}
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -92,6 +63,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
     if {$changed} {
+        lappend changed_insts $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -100,6 +72,35 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# An untouched cell beside a changed one keeps its old wires, and the router then found no
+# access point on its pin (DRT-1231, run eco-1). Its nets are routed again as well.
+set rows {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        dict lappend rows [lindex [$inst getLocation] 1] $inst
+    }
+}
+set neighbours 0
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set reach [expr {$dbu / 4}]
+    foreach other [dict get $rows [lindex [$inst getLocation] 1]] {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+}
+puts "nets of neighbouring cells routed again: $neighbours"
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -1,7 +1,7 @@
 # final database, netlist and parasitics
 
 source flow/libraries.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 source flow/settings.tcl
 
 # Decap and fillers went in before detailed routing.

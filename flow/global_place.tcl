@@ -5,6 +5,9 @@ read_db $::env(RESULTS_DIR)/2_4_pdn.odb
 source flow/settings.tcl
 read_sdc constraints/flow.sdc
 
+source flow/port_buffers.tcl
+puts "port buffers: [add_port_buffers 1]"
+
 global_placement -skip_io -density 0.60
 source flow/pins.tcl
 # Timing-driven mode is left off. Its virtual repair took about ten minutes at each of its

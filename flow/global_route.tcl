@@ -23,15 +23,18 @@ read_sdc constraints/flow.sdc
 report_stage global_route_before_repair
 
 # repair on the routed parasitics
+# Extraction found up to 38% more slew than this estimate on 100 um nets from x1 drivers, where
+# coupling takes most of the capacitance (run signoff-1: 9 pins over 320 ps, worst 408.5 ps
+# from 296 ps here), so repair aims 30% under the limit.
 set_placement_padding -global -left 0 -right 0
-repair_design
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt

@@ -8,6 +8,27 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# top straps from the bump array
+# Two VDD-VSS pairs stand under every pad, at a pair pitch that divides the bump pitch, so each
+# bump lands on straps of its own rail in both rows and columns of the checkerboard.
+source flow/bumps.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strap_width 1.6
+set pair_pitch [expr {$bump_pitch / 5}]
+set pad_span [expr {$pair_pitch + 3 * $strap_width}]
+if {$pad_span > $bump_pad} {
+    error "two strap pairs ($pad_span um) do not fit under a $bump_pad um pad"
+}
+set first [expr {$bump_pitch / 2 - $pad_span / 2}]
+proc grid_offset {first origin pitch} {
+    set offset [expr {fmod($first - $origin, $pitch)}]
+    return [expr {round(($offset < 0 ? $offset + $pitch : $offset) * 1000) / 1000.0}]
+}
+set x_offset [grid_offset $first [expr {[$core xMin] / double($dbu)}] $pair_pitch]
+set y_offset [grid_offset $first [expr {[$core yMin] / double($dbu)}] $pair_pitch]
+
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,8 +36,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_width -pitch $pair_pitch -offset $y_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_width -pitch $pair_pitch -offset $x_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,5 +56,23 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# every bump on a strap of its rail
+# The pads of the east column reach past the core, where only one pair fits.
+set short {}
+foreach rail {VDD VSS} {
+    set boxes($rail) [top_straps $rail]
+}
+foreach site [bump_sites] {
+    lassign $site rail x y
+    set count [llength [straps_under_pad $boxes($rail) $x $y]]
+    puts "$rail bump at $x, $y um: $count straps"
+    if {$count < 1} {
+        lappend short "$rail bump at $x, $y um"
+    }
+}
+if {[llength $short]} {
+    error "bumps without a strap of their rail: [join $short {, }]"
+}
 
 write_db $::env(RESULTS_DIR)/2_4_pdn.odb

@@ -34,6 +34,13 @@ if {$unconstrained ne ""} {
     miss "[llength $lines] lines of unconstrained endpoints, first: [lindex $lines 0] [lindex $lines 1]"
 }
 
+# a buffer or a register at every switching port
+source flow/port_buffers.tcl
+set bare [lmap bterm [unbuffered_ports] {$bterm getName}]
+if {[llength $bare]} {
+    miss "[llength $bare] ports meet logic with no buffer or register: [lrange $bare 0 4]"
+}
+
 # macros inside the core, on the grid, apart
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]

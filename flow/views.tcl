@@ -1,10 +1,25 @@
-# hand-off views of the routed block: LEF abstract, SDC and, one corner a session
-# (VIEW_CORNER ss or ff), the Liberty timing model
+# hand-off views of the routed block, one session each: the Liberty timing model of one corner
+# (VIEW_CORNER ss, tt or ff, with the LEF abstract at ss), or the SDC of one mode (VIEW_MODE
+# func or shift, timed at SS as sign-off reads it)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(RESULTS_DIR)
-set corner $::env(VIEW_CORNER)
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    if {$mode ni {func shift}} {
+        error "VIEW_MODE must be func or shift, not $mode"
+    }
+    set corner ss
+} else {
+    set mode ""
+    set corner [string tolower $::env(VIEW_CORNER)]
+    if {$corner ni {ss tt ff}} {
+        error "VIEW_CORNER must be ss, tt or ff, not $corner"
+    }
+}
 
+# Exactly one corner is loaded. With several, write_timing_model gives every view the slow
+# clock-to-output.
 source $platform/liberty_suppressions.tcl
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -21,20 +36,33 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 
-# The model's arcs must not carry the driving cell of our own constraints, or the top reads
-# its delay twice, so the view's SDC leaves set_driving_cell out.
-set view_sdc $results/6_final_view.sdc
+# The mode's SDC as sign-off reads it, with its port budgets written out against the reference
+# register that it chose.
+if {$mode ne ""} {
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    write_sdc -no_timestamp $results/6_final_$mode.sdc
+    exit
+}
+
+# write_timing_model adds the clock port's driving cell to every arc and our port load to
+# every output table, so the top would count both twice. The view's SDC leaves
+# set_driving_cell and set_load out. Each corner writes its own copy, because the sessions can
+# run side by side.
+set view_sdc $results/6_final_view_$corner.sdc
 set source [open constraints/func.sdc]
 set text [read $source]
 close $source
 set sink [open $view_sdc w]
-puts $sink [regsub -all -line {^set_driving_cell .*$} $text {}]
+puts $sink [regsub -all -line {^set_(driving_cell|load) .*$} $text {}]
 close $sink
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
+# write_timing_model times the block without the SDC's derates, so the model's setup and hold
+# at the ports lack the 5% of their paths' delay that sign-off adds. scripts/check_views.tcl
+# measures the gap.
 write_timing_model -library_name sse_engine_$corner $results/sse_engine_$corner.lib
 if {$corner eq "ss"} {
-    write_sdc -no_timestamp $results/6_final.sdc
     write_abstract_lef -bloat_occupied_layers $results/sse_engine.lef
 }

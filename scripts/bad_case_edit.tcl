@@ -138,6 +138,31 @@ proc slow_merge_loop {} {
     error "the merge loop still meets setup after ten rounds"
 }
 
+# port
+# The buffer of ahb_haddr[0] goes, so that the port meets the address decoder directly.
+proc remove_port_buffer {} {
+    set block [ord::get_db_block]
+    set buffer ""
+    foreach inst [$block getInsts] {
+        if {[string match port_buffer_ahb_haddr_0* [$inst getName]]} {
+            set buffer $inst
+        }
+    }
+    if {$buffer eq ""} {
+        error "no port buffer on ahb_haddr\[0\]"
+    }
+    set port_net [[$buffer findITerm A] getNet]
+    set load_net [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$load_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    odb::dbNet_destroy $load_net
+    return [llength $loads]
+}
+
 switch $case {
     clock {
         read_database
@@ -152,8 +177,12 @@ switch $case {
         load_design
         puts "slowed: [slow_merge_loop]"
     }
+    port {
+        read_database
+        puts "ahb_haddr\[0\] meets [remove_port_buffer] pins directly"
+    }
     default {
-        error "BAD_CASE must be clock, slvt or loop"
+        error "BAD_CASE must be clock, slvt, loop or port"
     }
 }
 file mkdir [file dirname $target]

@@ -78,6 +78,19 @@ else
     missed=$((missed + 1))
 fi
 
+# unbuffered port
+if edit port; then
+    expect port flow/place_checks.tcl "ports meet logic with no buffer" CHECK_DB="$out/port.odb" \
+        CHECK_SDC=constraints/func.sdc
+else
+    echo "not caught  port (the edit failed, see $out/edit_port.log)"
+    missed=$((missed + 1))
+fi
+
+# no hold repair yet
+expect hold_placed scripts/hold_buffers.tcl "hold buffers" \
+    HOLD_DB=build/flow/results/asap7/sse_engine/base/3_4_detail_place.odb HOLD_OUT="$out/hold_placed.txt"
+
 if [ $missed -ne 0 ]; then
     echo "FAIL  $missed of $((caught + missed)) bad cases not caught"
     exit 1

@@ -5,70 +5,36 @@ read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# bump array
-# Bumps stand on a 50 um pitch from the die's corner, with 16 um pads, VDD and VSS in a
-# checkerboard. A pad feeds its rail where the rail's M9 straps cross it, at the pad's
-# two edges and its centre line.
-set pitch 50.0
-set pad 16.0
-set die [$block getDieArea]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-
-proc m9_boxes {net_name} {
-    set boxes {}
-    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                lappend boxes $box
-            }
-        }
-    }
-    return $boxes
-}
+# A pad feeds its rail where the rail's M9 straps cross it, at the pad's two edges and its
+# centre line.
+source flow/bumps.tcl
 
 set lines {}
 set unfed {}
-foreach rail {VDD VSS} parity {0 1} {
+foreach rail {VDD VSS} {
     set points {}
-    set boxes [m9_boxes $rail]
-    for {set column 0} {($column + 0.5) * $pitch <= $die_width} {incr column} {
-        for {set row 0} {($row + 0.5) * $pitch <= $die_height} {incr row} {
-            if {($column + $row) % 2 != $parity} {
-                continue
-            }
-            set x0 [expr {($column + 0.5) * $pitch - $pad / 2}]
-            set y0 [expr {($row + 0.5) * $pitch - $pad / 2}]
-            set x1 [expr {$x0 + $pad}]
-            set y1 [expr {$y0 + $pad}]
-            set fed 0
-            foreach box $boxes {
-                set bx0 [expr {[$box xMin] / double($dbu)}]
-                set by0 [expr {[$box yMin] / double($dbu)}]
-                set bx1 [expr {[$box xMax] / double($dbu)}]
-                set by1 [expr {[$box yMax] / double($dbu)}]
-                set cx0 [expr {max($bx0, $x0)}]
-                set cy0 [expr {max($by0, $y0)}]
-                set cx1 [expr {min($bx1, $x1)}]
-                set cy1 [expr {min($by1, $y1)}]
-                if {$cx0 >= $cx1 || $cy0 >= $cy1} {
-                    continue
+    set boxes [top_straps $rail]
+    foreach site [bump_sites] {
+        lassign $site bump_rail x y
+        if {$bump_rail ne $rail} {
+            continue
+        }
+        set under [straps_under_pad $boxes $x $y]
+        if {![llength $under]} {
+            lappend unfed "$rail bump at $x, $y um"
+        }
+        foreach box $under {
+            lassign $box cx0 cy0 cx1 cy1
+            if {$cx1 - $cx0 < $cy1 - $cy0} {
+                set px [expr {($cx0 + $cx1) / 2}]
+                foreach py [list $cy0 [expr {($cy0 + $cy1) / 2}] $cy1] {
+                    lappend points [format {["M9", %.3f, %.3f]} $px $py]
                 }
-                set fed 1
-                if {$bx1 - $bx0 < $by1 - $by0} {
-                    set x [expr {($cx0 + $cx1) / 2}]
-                    foreach y [list $cy0 [expr {($cy0 + $cy1) / 2}] $cy1] {
-                        lappend points [format {["M9", %.3f, %.3f]} $x $y]
-                    }
-                } else {
-                    set y [expr {($cy0 + $cy1) / 2}]
-                    foreach x [list $cx0 [expr {($cx0 + $cx1) / 2}] $cx1] {
-                        lappend points [format {["M9", %.3f, %.3f]} $x $y]
-                    }
+            } else {
+                set py [expr {($cy0 + $cy1) / 2}]
+                foreach px [list $cx0 [expr {($cx0 + $cx1) / 2}] $cx1] {
+                    lappend points [format {["M9", %.3f, %.3f]} $px $py]
                 }
-            }
-            if {!$fed} {
-                lappend unfed "$rail bump at [expr {($column + 0.5) * $pitch}], [expr {($row + 0.5) * $pitch}] um"
             }
         }
     }

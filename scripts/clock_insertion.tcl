@@ -3,8 +3,9 @@
 source scripts/own_corner.tcl
 
 set insertion_cap 350.0
-set port_window {330.0 350.0}
-set neighbour_latency_ss 350.0
+# The neighbours' port-register latency: 350 ps at SS, and at FF scaled by our own tree's FF to
+# SS ratio of run signoff-1 (0.641), as in constraints/func.sdc.
+set neighbour_latency {ss 350.0 ff 224.0}
 set port_groups {query refill grad}
 
 proc spread {values} {
@@ -75,37 +76,10 @@ proc port_register_pins {arrivals} {
     return [dict keys $pins]
 }
 
-# SS mean for the FF session, with its database and parasitics
-proc mean_record {} {
-    global out
-    return [file join $out core_clk_mean_ss.txt]
-}
-
-proc write_ss_mean {mean} {
-    global database parasitics
-    file mkdir [file dirname [mean_record]]
-    set channel [open [mean_record] w]
-    puts $channel [list [file normalize $database] [file mtime $database] $parasitics $mean]
-    close $channel
-}
-
-proc read_ss_mean {} {
-    global database parasitics
-    if {![file exists [mean_record]]} {
-        error "no SS mean in [mean_record], run the SS corner first"
-    }
-    set channel [open [mean_record]]
-    lassign [read $channel] path time source mean
-    close $channel
-    if {$path ne [file normalize $database] || $time != [file mtime $database] || $source ne $parasitics} {
-        error "the SS mean in [mean_record] is from another database or parasitics, run the SS corner again"
-    }
-    return $mean
-}
-
 # neighbour clocks
 # Each port group gets a virtual clock with the neighbours' latency and the budgets that the SDC
-# gave its ports, read back from the SDC as loaded. The delays are added to the ones against our
+# gave its ports, read back from the SDC as loaded. sse_locked_budgets keeps the neighbour offset
+# out of the SDC's own delays, so that it is not counted twice. The delays are added to the ones against our
 # own mean, since the sdc.tcl of signoff refuses to replace an input delay that has a reference pin.
 proc add_neighbour_clocks {latency} {
     global out corner port_groups
@@ -173,6 +147,8 @@ proc worst_slack {options side} {
         [get_full_name [get_property $worst endpoint]]]
 }
 
+set ::sse_locked_budgets 1
+
 run_checks "clock insertion $corner" {
     load_design
     describe_run
@@ -198,15 +174,6 @@ run_checks "clock insertion $corner" {
             $corner $macro_low $macro_mean $macro_high [expr {$macro_low - $mean}] [expr {$macro_high - $mean}]]
     }
 
-    if {$corner eq "ss"} {
-        write_ss_mean $mean
-        set neighbour_latency $neighbour_latency_ss
-    } else {
-        set ss_mean [read_ss_mean]
-        set neighbour_latency [expr {$neighbour_latency_ss * $mean / $ss_mean}]
-        note [format "core_clk mean %.1f ps at SS, so the FF to SS ratio is %.3f" $ss_mean [expr {$mean / $ss_mean}]]
-    }
-
     # port registers
     set port_times [lmap pin [port_register_pins $arrivals] {dict get $arrivals $pin}]
     if {![llength $port_times]} {
@@ -215,13 +182,7 @@ run_checks "clock insertion $corner" {
     lassign [spread $port_times] port_count port_low port_mean port_high
     set text [format "core_clk %s: %d port registers, mean %.1f ps, %.1f to %.1f ps" \
         $corner $port_count $port_mean $port_low $port_high]
-    if {$corner eq "ss"} {
-        lassign $port_window window_low window_high
-        verdict [expr {$port_mean >= $window_low && $port_mean <= $window_high}] \
-            [format "%s (mean %.0f to %.0f ps)" $text $window_low $window_high]
-    } else {
-        note $text
-    }
+    note $text
 
     # The spread of the port registers around the mean is judged by the clocks check of signoff,
     # so it is only printed here.
@@ -230,8 +191,9 @@ run_checks "clock insertion $corner" {
         $corner [expr {$port_low - $mean}] [expr {$port_high - $mean}] $window]
 
     # ports against the neighbours
-    set budgets [add_neighbour_clocks $neighbour_latency]
-    note [format "neighbour clocks at %.1f ps latency, %d port budgets from %s" $neighbour_latency $budgets $constraints]
+    set latency [dict get $neighbour_latency $corner]
+    set budgets [add_neighbour_clocks $latency]
+    note [format "neighbour clocks at %.1f ps latency, %d port budgets from %s" $latency $budgets $constraints]
     foreach group $port_groups {
         foreach {side check} {max setup min hold} {
             set slacks {}

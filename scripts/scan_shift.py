@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_RESULTS = "build/flow/results/asap7/sse_engine/base"
 FLOW_REPORTS = "build/flow/reports/asap7/sse_engine/base"
 DEFAULT_NETLIST = os.path.join(FLOW_RESULTS, "6_final.v")
-DEFAULT_CHAINS = os.path.join(FLOW_REPORTS, "scan_chains.txt")
+DEFAULT_CHAINS = os.path.join(FLOW_REPORTS, "scan_chains_cts.txt")
 
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 THRESHOLDS = ("LVT", "RVT", "SLVT")
