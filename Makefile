@@ -228,4 +228,4 @@ ci-floorplan:
 	CHECK_DB=$(RESULTS)/3_4_detail_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 ci-early:
-	$(SIGNOFF) --early $(RESULTS)/3_4_detail_place.odb -j 4 --out $(CI)/early
+	$(SIGNOFF) --early $(RESULTS)/3_4_detail_place.odb -j 8 --out $(CI)/early
