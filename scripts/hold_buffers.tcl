@@ -158,18 +158,17 @@ proc pin_classes {iterm} {
     return [lsort -unique $classes]
 }
 
-# The fakeram inputs hold for 50 ps and a flop for a few, so logic that feeds an SRAM input
-# and registers as well is counted as an SRAM path. An output port's hold budget carries the
-# neighbour offset, so logic that feeds a port and registers counts as a port path.
+# Logic that feeds ends of several classes counts in the class whose hold is the hardest to
+# meet: an SRAM input (50 ps), an output port (its budget carries the neighbour offset), then a
+# scan input (QN to SI has no logic), the reset release and a crossing.
 proc end_class {classes} {
-    if {[llength $classes] > 1 && "sram" in $classes && "unknown" ni $classes} {
-        return sram
+    if {"unknown" in $classes || ![llength $classes]} {
+        return unknown
     }
-    if {[llength $classes] > 1 && "port" in $classes && "unknown" ni $classes} {
-        return port
-    }
-    if {[llength $classes] == 1} {
-        return [lindex $classes 0]
+    foreach class {sram port scan reset crossing other} {
+        if {$class in $classes} {
+            return $class
+        }
     }
     return unknown
 }
@@ -327,7 +326,7 @@ run_checks "hold buffers" {
     set masters {}
     set unknown_ends {}
     set mixed_buffers 0
-    set sram_mixed_ends 0
+    set mixed_ends 0
     set port_scan_ends 0
     set sources {}
     set chain_lengths {}
@@ -358,7 +357,7 @@ run_checks "hold buffers" {
                 if {$class eq "unknown"} {
                     lappend unknown_ends "[end_name $end] ([join $found {, }])"
                 } elseif {[llength $found] > 1} {
-                    incr sram_mixed_ends
+                    incr mixed_ends
                 }
                 dict incr end_count $class
                 dict lappend depths $class [dict get $depth $buffer]
@@ -423,7 +422,7 @@ run_checks "hold buffers" {
     lappend lines "masters: [join [lmap {name count} $masters {string cat "$name $count"}] {, }]"
     lappend lines "port chains that end at an SI pin (counted as port paths): $port_scan_ends"
     lappend lines "buffers that feed ends of several classes (counted in the first): $mixed_buffers"
-    lappend lines "ends in logic that feeds an SRAM input or a port and registers (counted as SRAM inputs or port paths): $sram_mixed_ends"
+    lappend lines "ends in logic that feeds pins of several classes (counted in the first of SRAM, port, scan): $mixed_ends"
     foreach item [lrange $unknown_ends 0 19] {
         lappend lines "unclassified end: $item"
     }
