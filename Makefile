@@ -150,7 +150,13 @@ $(BUILD)/cts.png: $(STAMPS)/cts flow/image_dump.tcl flow/image.py
 $(BUILD)/routed.png: $(RESULTS)/6_final.gds flow/routed_image.py
 	$(PYTHON_EXE) flow/routed_image.py $< $@
 
-image: $(BUILD)/placed.png $(BUILD)/routed.png
+# floorplan, cells coloured by unit, from the routed database
+$(BUILD)/floorplan.png: $(STAMPS)/finish flow/image_dump.tcl flow/image.py
+	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_BOXES=$(BUILD)/floorplan.boxes \
+		openroad -no_init -exit flow/image_dump.tcl > $(LOGS)/image_floorplan.log 2>&1
+	$(PYTHON_EXE) flow/image.py --units --title "sse_engine floorplan" $(BUILD)/floorplan.boxes $@
+
+image: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/floorplan.png
 
 # floorplan and scan targets on the placed design
 check: $(RESULTS)/3_4_detail_place.odb

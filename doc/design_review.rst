@@ -89,11 +89,12 @@ R2-2   An asynchronous reset reaching thousands    serious   The reset to synchr
        times lets a refill write land at a                   asserted and released on core_clk   bit-exact query); zero-delay
        reset address, and a gate enable change               edges. Only the port handshake      simulation cannot show the
        as its latch closes.                                  flops assert at once.               skew itself
-R2-3   The neighbours balance their port           serious   The port registers' arrival gets a  make own on route-2
-       registers to 350 ps while ports are timed             lower limit as well as the cap,     (clock_insertion.tcl): mean
-       against the block's own mean, so a mean               and port timing is also checked     262.8 ps, gradient outputs
-       of 250 ps hides a hold miss at the fetch              against a neighbour clock at        miss hold by 31.6 ps, open
-       unit and 100 ps of grad_tready budget.                350 ps at SS and its FF value.
+R2-3   The neighbours balance their port           serious   The functional SDC adds the         make own (clock_insertion.tcl)
+       registers to 350 ps while ports are timed             neighbours' latency less our mean   at SS and FF against the
+       against the block's own mean, so a mean               arrival to input setup and output   neighbours' clock, and
+       of 250 ps hides a hold miss at the fetch              hold, and port timing is also       sign-off's port budgets
+       unit and 100 ps of grad_tready budget.                checked against a neighbour clock
+                                                             at 350 ps at SS and 224 ps at FF.
 R2-4   Two errors in consecutive core cycles make  serious   Each error is held as a level in    run errors (two and four
        a toggle synchronizer's pulse 1.25 ns                 the core until the fabric side has  consecutive slot addresses
        long, which fabric_clk can miss, and an               set its sticky bit and              above 255 at several clock
