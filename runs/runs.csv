@@ -17,3 +17,8 @@ grt-2,global_route,12.8,0.0,9.5,0,not routed,11987.5,60.0,85666
 route-2,detail_route and finish,,,,0,0,11782.7,59.96,85666
 signoff-1,signoff (routed; func and shift at SS TT FF),26.0,0.0,4.4,0,0,11782.7,59.96,85666
 eco-1,eco (stopped: DRT-1231 in routing iteration 2),,,,,104 after iteration 1,,,
+cts-hb,cts (HB delay cells for hold; stitched scan order),15.0,0.0,10.0,,not routed,11862.3,59.7,82553
+dev-1,cts (scan order by leaf; HB delay cells),17.8,0.0,9.2,,not routed,11604.6,59.1,80028
+dev-1,global_route (slew margin 30%),12.9,0.0,10.0,0,not routed,11654.0,59.2,80329
+eco-2,eco on route-2 with the new SDC (stopped by hand in detailed routing),26.0,,-56.7,,,,,
+ir-hyb,ir on route-2 with the new power grid (VDD 1.38%; VSS 1.05%),,,,,,,,
