@@ -85,7 +85,7 @@ $(eval $(call stage,global_route,$(RESULTS)/5_1_grt.odb,cts,$(RESULTS)/4_1_cts.o
 $(eval $(call stage,detail_route,$(RESULTS)/5_2_route.odb,global_route,$(RESULTS)/5_1_grt.odb,$(PHYSICAL)))
 
 # what is left after routing, repaired on the routed database
-$(eval $(call stage,eco,$(RESULTS)/5_3_eco.odb,detail_route,$(RESULTS)/5_2_route.odb,$(CORNERED) flow/eco_extract.tcl flow/port_buffers.tcl))
+$(eval $(call stage,eco,$(RESULTS)/5_3_eco.odb,detail_route,$(RESULTS)/5_2_route.odb,$(CORNERED) flow/eco_extract.tcl flow/eco_hold.tcl flow/port_buffers.tcl scripts/own_corner.tcl))
 
 $(eval $(call stage,finish,$(RESULTS)/6_final.odb,eco,$(RESULTS)/5_3_eco.odb,$(PHYSICAL)))
 

@@ -18,10 +18,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
+# Hold is judged one corner a session with the functional SDC, as sign-off judges it. This
+# session applies the SS neighbour offset at FF too and leaves scan_en open, and in the clean
+# rebuild it read -17.3 ps where each corner alone met hold.
+proc corner_hold {corner} {
+    set text [exec env STA_CORNER=$corner STA_DB=$::env(RESULTS_DIR)/5_2_route.odb \
+        STA_SPEF=$::env(RESULTS_DIR)/5_2_route.spef openroad -no_init -threads 4 -exit flow/eco_hold.tcl]
+    if {![regexp {eco hold \S+ (-?[0-9.]+)} $text -> slack]} {
+        error "no hold slack at $corner"
+    }
+    return $slack
+}
+
+# Hold repair after placement puts HB delay cells, which are buffers too, between a port and
+# its BUFx4, so they count as port buffers here.
 source flow/port_buffers.tcl
+proc is_buffer_or_register {master} {
+    return [expr {[$master isSequential] || [regexp {^(BUF|HB)} [$master getName]]}]
+}
 set bare [llength [unbuffered_ports]]
 set slews [sta::max_slew_violation_count]
-set hold [worst_slack -min]
+set hold [expr {min([corner_hold ss], [corner_hold ff])}]
 set setup [worst_slack -max]
 puts [format "before the ECO: %d ports meet logic, %d slew pins, hold %.1f ps, setup %.1f ps" \
     $bare $slews $hold $setup]

@@ -87,15 +87,15 @@ and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the placement checks, the floorplan check and `signoff run --early` on the placed database |
-| `make place` | synthesis through detailed placement, into build/flow |
-| `make cts global_route` | clock tree and global routing, timed and repaired at SS and FF |
-| `make route finish gds` | decap and fill, detailed routing, the final database, DEF, netlist and SPEF, and the GDS |
-| `make eco` | the ECO on the routed database (port buffers, slew and hold repair, changed nets routed again); not yet in the chain to GDS, since its first run stopped in routing |
-| `make views` | hand-off views: GDS, LEF abstract, SDC, Liberty at SS and FF, netlist and SPEF |
+| `make ci` | the test command: model self-check and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, then side by side the placement checks in both constraint sets, the floorplan check and `signoff run --early` on the placed database |
+| `make place` | synthesis through detailed placement (port buffers before global placement), into build/flow |
+| `make cts global_route` | clock tree, scan order by clock leaf, global routing, timed and repaired at SS and FF |
+| `make route eco finish gds` | decap and fill, detailed routing, the ECO on the routed database (it passes the database on unchanged when nothing is to repair), the final database, DEF, netlist and SPEF, and the GDS |
+| `make views` | hand-off views: GDS, LEF abstract, SDC of each mode, Liberty at SS, TT and FF, netlist and SPEF |
+| `make views-check` | the views read back as an integrator would use them and compared with the block's own timing |
 | `make own` | the own sign-off scripts on the routed design (summary in build/own) |
 | `make own-bad` | the own scripts on broken inputs, where each must fail |
-| `make signoff` | the whole flow from a clean checkout to GDS, the own scripts, and `signoff run` in full (`RECORD=--record` renews runs/signoff.csv) |
+| `make signoff` | the whole flow from a clean checkout to GDS, the own scripts, their broken inputs, the views check, and `signoff run` in full (`RECORD=--record` renews runs/signoff.csv) |
 | `make report check image` | placed timing and power, the floorplan and scan check, and the layout pictures |
 | `make sources` | regenerates signoff/power_sources.toml, the IR-drop sources of the bump array |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
@@ -103,13 +103,15 @@ and Python 3.
 Detailed routing takes about 100 minutes and 30 GB on 8 threads, and a whole sign-off run
 about 31 minutes.
 
-`.ci/run` installs what it needs and calls `make ci`. The function checks and the flow run
-side by side with 4 and 8 threads. A whole CI run took 24 minutes on a clean checkout with
-15 cores, above the 20-minute aim, mainly because of the early sign-off run (9 minutes)
-after the flow.
+`.ci/run` installs what it needs and calls `make ci`. The function checks (4 threads) and
+the flow (8 threads) run side by side. The function side took 10.2 minutes in a trial on
+this machine while other runs shared it: the bench and coverage about 5 minutes each, then
+the mutants. The layout side is the longer one: synthesis takes about 4.5 minutes and the
+stages to detailed placement about 7, and then the early sign-off run, whose six timing
+sessions run at once on 8 cores, takes the rest with the placement checks beside it.
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The own
 scripts cover what sign-off does not measure: insertion delay at SS and FF against the
-cap, the port registers' arrival window and a neighbour-clock check of the ports, the
-merge loop's slack at each corner, the SLVT share, the floorplan and scan targets, a scan
+cap, the port registers' arrivals and a neighbour-clock check of the ports, the hold
+buffers by endpoint class, the merge loop's slack at each corner, the SLVT share, the floorplan and scan targets, a scan
 shift simulation of every chain and a four-state reset simulation.
