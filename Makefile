@@ -104,19 +104,19 @@ sources: $(RESULTS)/2_4_pdn.odb scripts/bump_sources.tcl flow/bumps.tcl
 VIEWS := $(RESULTS)/sse_engine.lef $(RESULTS)/6_final_func.sdc $(RESULTS)/6_final_shift.sdc \
 	$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine_tt.lib $(RESULTS)/sse_engine_ff.lib
 
-$(RESULTS)/6_final_func.sdc $(RESULTS)/6_final_shift.sdc: $(RESULTS)/6_final_%.sdc: $(STAMPS)/finish flow/views.tcl constraints/%.sdc
+$(RESULTS)/6_final_func.sdc $(RESULTS)/6_final_shift.sdc: $(RESULTS)/6_final_%.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/%.sdc
 	RESULTS_DIR=$(RESULTS) VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
-$(RESULTS)/sse_engine_ff.lib: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
+$(RESULTS)/sse_engine_ff.lib: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_ff.log; exit 1; }
 
-$(RESULTS)/sse_engine_tt.lib: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
+$(RESULTS)/sse_engine_tt.lib: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(RESULTS) VIEW_CORNER=tt $(OPENROAD) flow/views.tcl > $(LOGS)/views_tt.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_tt.log; exit 1; }
 
-$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine.lef &: $(STAMPS)/finish flow/views.tcl constraints/func.sdc
+$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine.lef &: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ss $(OPENROAD) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 \
 		|| { tail -20 $(LOGS)/views_ss.log; exit 1; }
 
