@@ -93,7 +93,7 @@ $(eval $(call stage,finish,$(RESULTS)/6_final.odb,eco,$(RESULTS)/5_3_eco.odb,$(P
 $(STAMPS)/gds: $(STAMPS)/finish FORCE
 	$(call write_stamp,$(STAMPS)/finish flow/config.mk,$(ASAP7_USE_VT))
 
-$(RESULTS)/6_final.gds: $(STAMPS)/gds
+$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/6_final.odb
 	$(TIMER) $(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # IR-drop sources from the bump array, committed in signoff/
