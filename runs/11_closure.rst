@@ -153,3 +153,40 @@ with its power grid taken up and built again by flow/pdn.tcl (pdngen -ripup firs
 
 The worst VDD drop moved from the logit buffer (4.07%) to the clock tree in the centre band,
 and both rails keep more than half of the 3% limit.
+
+Clean rebuild, run clean-1
+--------------------------
+
+``make signoff RECORD=--record`` from a clean checkout of commit d15552c with build/ empty.
+Every stage up to global route repeated dev-1 exactly (same figures, same 1,754 hold
+buffers). Detailed routing took 5,929 s on 8 threads (peak 29.7 GB) and ended with no
+violation after seven iterations: 486,141 um of wire and 776,857 vias (route-2: 500,748 um
+and 814,450).
+
+The ECO stage then found, in the flow's two-corner session:
+
+.. code-block:: text
+
+   before the ECO: 697 ports meet logic, 0 slew pins, hold -17.3 ps, setup 50.1 ps
+   [INFO RSZ-0046] Found 83 endpoints with hold violations.
+   nets of neighbouring cells routed again: 931
+   cells moved: 1513, nets routed again: 4238
+
+Both findings were wrong. Hold repair at the tree stage had put an HB delay cell between
+697 ports and their BUFx4, and the port rule took only BUF cells for buffers. The hold miss
+came from the two-corner session, which applies the SS neighbour offset at FF and leaves
+scan_en open. Timed one corner a session with the functional SDC and the stage's own
+extraction, as sign-off times it, the routed database met hold (+16.7 ps at SS, +3.1 ps at
+FF) and setup (+50.1 ps at SS) and had no slew violation. Its incremental global route had
+run 30 minutes on one thread when it was stopped. The ECO now judges hold that way and
+counts HB cells at ports as buffers (commit 1a4ac58). Resumed at the ECO stage, which
+changed no earlier stage, it found nothing to repair:
+
+.. code-block:: text
+
+   before the ECO: 0 ports meet logic, 0 slew pins, hold 3.1 ps, setup 50.1 ps
+   nothing to repair
+
+Two Makefile races showed with ``make -j 3``: the views and the stream-out depended on the
+finish stage's stamp, not its database, and started before it was written (ORD-0007, and
+KLayout unable to open 6_final.def). Both now depend on 6_final.odb.

@@ -22,3 +22,6 @@ dev-1,cts (scan order by leaf; HB delay cells),17.8,0.0,9.2,,not routed,11604.6,
 dev-1,global_route (slew margin 30%),12.9,0.0,10.0,0,not routed,11654.0,59.2,80329
 eco-2,eco on route-2 with the new SDC (stopped by hand in detailed routing),26.0,,-56.7,,,,,
 ir-hyb,ir on route-2 with the new power grid (VDD 1.38%; VSS 1.05%),,,,,,,,
+clean-1,global_route (clean checkout; same as dev-1),12.9,0.0,10.0,0,not routed,11654.0,59.2,80329
+clean-1,detail_route,,,,0,0,,,
+clean-1,eco (one corner a session; nothing to repair),50.1,,3.1,,,,,
