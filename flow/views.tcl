@@ -10,6 +10,7 @@ if {[info exists ::env(VIEW_MODE)]} {
         error "VIEW_MODE must be func or shift, not $mode"
     }
     set corner ss
+    set ::env(VIEW_CORNER) ss
 } else {
     set mode ""
     set corner [string tolower $::env(VIEW_CORNER)]
