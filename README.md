@@ -36,17 +36,18 @@ figure yet.
 |---|---|---|---|
 | core clock | 1250 ps at SS | setup WNS +50.1 ps at SS (routed, own extraction, func) | clean-1, ECO stage |
 | hold | met at SS and FF, 10 ps uncertainty | +16.7 ps at SS, +3.1 ps at FF (routed, own extraction, func) | clean-1, ECO stage |
-| merge loop | closes with no exception | setup +158.9 ps at SS, +628.1 ps at FF; hold +48.3 and +19.2 ps (global route) | clean-1, global route |
-| core clock insertion delay | 350 ps or less at SS | 264.3 to 323.3 ps at SS, mean 294.2 (global-route estimate) | clean-1, global route |
-| port registers near the mean | 5% of the period | -23.6 to +29.1 ps off the mean at SS (global-route estimate) | clean-1, global route |
-| ports against the neighbours (R2-3) | setup and hold against 350 ps (SS) and 224 ps (FF) | in the SDC's port budgets; met within the hold and setup figures above | clean-1, ECO stage |
+| merge loop | closes with no exception | setup +185.7 ps at SS, +640.9 ps at FF; hold +93.9 ps at SS, +40.0 ps at FF | clean-1, `make own` |
+| core clock insertion delay | 350 ps or less at SS | 235.7 to 289.7 ps at SS (mean 262.1), 147.8 to 193.5 ps at FF (mean 167.3) | clean-1, `make own` |
+| port registers near the mean | 5% of the period | 953 port registers, mean 266.0 ps at SS (-20.7 to +27.6 ps off the mean), 173.5 ps at FF (-11.4 to +26.1) | clean-1, `make own` |
+| ports against the neighbours (R2-3) | setup and hold against 350 ps (SS) and 224 ps (FF) | all met; worst setup +88.9 ps (grad_tready, SS), worst hold +3.6 ps (query_tready, FF) | clean-1, `make own` |
 | slew and port buffers | Liberty and SDC limits, a buffer at each port | no slew violation at SS; every switching port on a BUFx4 or an HB delay cell | clean-1, ECO stage |
 | static IR drop | 3% per rail | VDD 1.38% (9.7 mV), VSS 1.05% (7.4 mV) on the route-2 cells with the new grid | ir-hyb |
-| hold buffers | reported by class | 1,754 (route-2: 7,899), 179.0 um2 | clean-1, global route |
+| hold buffers | reported by class | 1,754 (route-2: 7,899): ports 777, scan 542, other 379, SRAM 56; 179.0 um2 | clean-1, `make own` |
 | power | reported | 54.8 mW on the workload run (SRAMs 24.1, clock 10.5, leakage 1.5) | signoff-1 |
 | utilization | 54% at floorplan | 54.0% at floorplan, 59.2% at global route | clean-1 |
 | outline | height 1.3 times width, die at most 43,144.1 um2 | 180.252 x 234.360 um core (1.300), die 43,144.09 um2 | clean-1 |
-| size | about 50,000 placed cells | 80,329 cells at global route (GATHER_STREAMS = 1) | clean-1 |
+| size | about 50,000 placed cells | 80,329 cells (GATHER_STREAMS = 1) | clean-1 |
+| SLVT share | 32% or less | 12.5% of cells (9.9% of area) | clean-1, `make own` |
 | routing | clean | 0 router violations after 7 iterations, 486,141 um of wire, 776,857 vias | clean-1 |
 | scan | 8 chains, no mixed clocks | 7 core chains (1,761 to 1,766 flops), 1 fabric chain (263), ordered by clock leaf | clean-1 |
 | cycles a query, random draws | 600 or less at one stream | 514.4 | bench, workload run |
@@ -73,6 +74,11 @@ What is open:
   acknowledge could merge one event into a cleared level, and a fabric reset during a
   configuration transfer can rewrite the crossing's held data. They are stated in the
   interface document.
+- `make own-bad` on the clean-1 database caught the merge-loop, exception, SLVT, port-buffer
+  and hold-buffer cases, but not the clock case as written: port-register clocks slowed by
+  up to 75 ps break the insertion cap at SS but no longer the neighbour-clock hold, since
+  the port paths now carry delay cells and the offset's margin. The case needs a stronger
+  edit, and until then the neighbour check's failure on a bad input rests on run route-2.
 - CI time after the change to parallel placement checks has not been measured on a clean
   checkout; the last green run took 22.75 minutes.
 
