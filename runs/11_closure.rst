@@ -190,3 +190,76 @@ changed no earlier stage, it found nothing to repair:
 Two Makefile races showed with ``make -j 3``: the views and the stream-out depended on the
 finish stage's stamp, not its database, and started before it was written (ORD-0007, and
 KLayout unable to open 6_final.def). Both now depend on 6_final.odb.
+
+Resumed at the ECO stage, the rebuild went on to the final database, the GDS, the views,
+the own scripts and the whole sign-off run (``signoff run signoff/sse_engine.toml -j 8
+--record``):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 430 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[7]
+   PASS  slack        45 of 45 items passed, 433 s
+   PASS  ir           2 of 2 items passed, 1674 s
+   PASS  clocks       16 of 16 items passed, 1882 s
+   SIGNOFF FAIL sse_engine (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-1 (route-2)
+     - clean-1
+   * - setup WNS func at SS / TT / FF (ps)
+     - +26.0 / +305.7 / +369.9
+     - +50.1 / +222.2 / +300.2
+   * - hold WNS at SS / TT / FF (ps), both modes
+     - +23.4 / +12.3 / +4.4
+     - +16.7 / +12.6 / +3.1
+   * - setup WNS shift at SS / FF (ps)
+     - +667.9 / +887.4
+     - +559.7 / +872.9
+   * - IR drop VDD / VSS
+     - 4.07% / 2.09%
+     - 1.32% (9.2 mV) / 1.25% (8.7 mV)
+   * - slew pins over 320 ps; ports without a buffer
+     - 9; 58
+     - 0; 1 (scan_out[7])
+   * - hold buffers
+     - 7,899
+     - 1,754
+   * - insertion at SS: min, mean, max (ps)
+     - 233.9, 258.9, 295.5
+     - 235.7, 262.1, 289.7
+   * - port registers' mean at SS / FF (ps)
+     - 262.8 / not recorded
+     - 266.0 / 173.5
+   * - neighbour clock: worst hold at SS / FF (ps)
+     - -31.6 / -34.8 (gradient outputs)
+     - +18.8 / +3.6 (query_tready)
+   * - merge loop setup SS / FF, hold SS / FF (ps)
+     - +192.5 / +645.2, +98.1 / +42.0
+     - +185.7 / +640.9, +93.9 / +40.0
+   * - power (mW)
+     - 54.8
+     - 54.6
+   * - cells, cell area, utilization
+     - 85,666, 11,782.7 um2, 59.96%
+     - 80,329, 11,449.1 um2, 59.17%
+   * - SLVT share of cells
+     - 11.6%
+     - 12.5%
+   * - clock skew, port skew, clock slew
+     - 61.7 ps, 36.7 ps, 24.8 ps
+     - 53.9 ps, 27.6 ps, 37.8 ps
+
+All own scripts passed on the final database (``make own``). ``make own-bad`` caught five of
+its seven cases; the clock case, whose port-register clocks are slowed by up to 75 ps,
+broke only the insertion cap at SS and no longer the neighbour-clock hold. ``make
+views-check`` failed as on route-2 (18 misses: no OCV derate in the models' setup and hold,
+and a late-valued early clock-to-output).
+
+scan_out[7] is driven by the fabric chain's last flop, u_ahb_regs.write_word[9], whose QN
+also feeds two gates. The flow buffers every switching port except the scan ports, which
+meet a flop, so this one met logic too. The fix is a buffer on the scan outputs once the
+chains are ordered, and the item stands in signoff/pending until then.

@@ -25,3 +25,4 @@ ir-hyb,ir on route-2 with the new power grid (VDD 1.38%; VSS 1.05%),,,,,,,,
 clean-1,global_route (clean checkout; same as dev-1),12.9,0.0,10.0,0,not routed,11654.0,59.2,80329
 clean-1,detail_route,,,,0,0,,,
 clean-1,eco (one corner a session; nothing to repair),50.1,,3.1,,,,,
+clean-1,signoff (func and shift at SS TT FF; FAIL on electrical: scan_out[7]),50.1,0.0,3.1,0,0,11449.1,59.17,80329

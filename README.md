@@ -6,9 +6,10 @@ and alias sampler, gathers their BF16 embedding rows from eight row banks, takes
 products against the query, reduces the corrected logits to a log-sum-exp, and streams a
 BF16 gradient for every item, the positive's gradient, and the query's LSE and loss. The
 block `sse_engine` is one flat ASAP7 level with ten SRAM macros, built for 800 MHz at SS
-(0.63 V, 100 C). The design is not signed off yet. The closure rebuild (run clean-1) routed the block with
-every fix of runs/11_closure.rst, and its sign-off run is recorded there once it has
-finished; the table below gives the figures that exist now and names the run of each.
+(0.63 V, 100 C). The design is not signed off. The closure rebuild (run clean-1, `make signoff` from a clean
+checkout) passed every sign-off check but one: SIGNOFF FAIL on electrical, because
+scan_out[7] shares its net with two gates and has no buffer. That item now stands in
+signoff/pending, and release 1.0 is not declared.
 
 ![Floorplan of sse_engine: SRAMs named, cells coloured by top-level unit, pins by interface (run route-2, drawn by flow/image.py)](runs/floorplan.png)
 
@@ -29,32 +30,32 @@ The figures come from three sources. The first is the closure rebuild, run clean
 ECO stage from commits 1a4ac58 and 1bb8dac, which changed no earlier stage. The others are
 the first full pass (runs route-2 and signoff-1, runs/10_first_full_pass.rst) and the
 trials of runs/11_closure.rst. Figures that rest on the typical-only fakeram Liberty are
-estimates. Where a row still cites signoff-1, clean-1's sign-off run has not given the
-figure yet.
+estimates. The sign-off run of clean-1 (26 checks passed, electrical failed) took 37
+minutes with 8 cores.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1250 ps at SS | setup WNS +50.1 ps at SS (routed, own extraction, func) | clean-1, ECO stage |
-| hold | met at SS and FF, 10 ps uncertainty | +16.7 ps at SS, +3.1 ps at FF (routed, own extraction, func) | clean-1, ECO stage |
+| core clock | 1250 ps at SS | setup WNS func +50.1 ps SS, +222.2 ps TT, +300.2 ps FF; shift +559.7 ps SS; TNS 0 | clean-1 sign-off |
+| hold | met at SS and FF, 10 ps uncertainty | +16.7 ps SS, +12.6 ps TT, +3.1 ps FF, both modes; TNS 0 | clean-1 sign-off |
 | merge loop | closes with no exception | setup +185.7 ps at SS, +640.9 ps at FF; hold +93.9 ps at SS, +40.0 ps at FF | clean-1, `make own` |
 | core clock insertion delay | 350 ps or less at SS | 235.7 to 289.7 ps at SS (mean 262.1), 147.8 to 193.5 ps at FF (mean 167.3) | clean-1, `make own` |
 | port registers near the mean | 5% of the period | 953 port registers, mean 266.0 ps at SS (-20.7 to +27.6 ps off the mean), 173.5 ps at FF (-11.4 to +26.1) | clean-1, `make own` |
 | ports against the neighbours (R2-3) | setup and hold against 350 ps (SS) and 224 ps (FF) | all met; worst setup +88.9 ps (grad_tready, SS), worst hold +3.6 ps (query_tready, FF) | clean-1, `make own` |
-| slew and port buffers | Liberty and SDC limits, a buffer at each port | no slew violation at SS; every switching port on a BUFx4 or an HB delay cell | clean-1, ECO stage |
-| static IR drop | 3% per rail | VDD 1.38% (9.7 mV), VSS 1.05% (7.4 mV) on the route-2 cells with the new grid | ir-hyb |
+| slew and port buffers | Liberty and SDC limits, a buffer at each port | slew and capacitance met; 1 port without a buffer (scan_out[7]): missed | clean-1 sign-off |
+| static IR drop | 3% per rail | VDD 1.32% (9.2 mV), VSS 1.25% (8.7 mV) | clean-1 sign-off |
 | hold buffers | reported by class | 1,754 (route-2: 7,899): ports 777, scan 542, other 379, SRAM 56; 179.0 um2 | clean-1, `make own` |
-| power | reported | 54.8 mW on the workload run (SRAMs 24.1, clock 10.5, leakage 1.5) | signoff-1 |
-| utilization | 54% at floorplan | 54.0% at floorplan, 59.2% at global route | clean-1 |
+| power | reported | 54.6 mW on the workload run (SRAMs 24.1, clock 10.5, leakage 1.5) | clean-1 sign-off |
+| utilization | 54% at floorplan | 54.0% at floorplan, 59.17% routed (11,449.1 um2 of cells) | clean-1 sign-off |
 | outline | height 1.3 times width, die at most 43,144.1 um2 | 180.252 x 234.360 um core (1.300), die 43,144.09 um2 | clean-1 |
 | size | about 50,000 placed cells | 80,329 cells (GATHER_STREAMS = 1) | clean-1 |
 | SLVT share | 32% or less | 12.5% of cells (9.9% of area) | clean-1, `make own` |
-| routing | clean | 0 router violations after 7 iterations, 486,141 um of wire, 776,857 vias | clean-1 |
+| routing, DRC, LVS | clean | 0 router violations, 486,141 um of wire, 776,857 vias; DRC, LVS, routing checks pass | clean-1 sign-off |
 | scan | 8 chains, no mixed clocks | 7 core chains (1,761 to 1,766 flops), 1 fabric chain (263), ordered by clock leaf | clean-1 |
 | cycles a query, random draws | 600 or less at one stream | 514.4 | bench, workload run |
 | cycles a query, no conflicts | 520 or less at one stream | 514.4 | bench, workload run |
-| results | bit-exact against the model | 10 of 10 runs pass on the RTL | CI, signoff-1 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor changes no output (see below) | signoff-1 |
-| coverage | 90% of lines and branches | 100% of lines and branches, with listed exclusions | signoff-1 |
+| results | bit-exact against the model | 10 of 10 runs on the RTL and both netlists; equivalence proved | clean-1 sign-off |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor changes no output (see below) | clean-1 sign-off |
+| coverage | 90% of lines and branches | 100% of lines and branches, with listed exclusions | clean-1 sign-off |
 
 The one surviving mutant holds a bit of the leading-zero count in the last FP32 adder of
 the dot stream at 1. It changes the count only for an adder sum of 2 or 3, which no pair of
@@ -62,9 +63,9 @@ operands gives, so no test can catch it; the proof of this was not completed by 
 
 What is open:
 
-- The sign-off run of clean-1, and with it DRC, LVS, equivalence, gate simulation,
-  crossings, the IR drop on the final database, power and the release run. Until it has
-  passed, the design is not signed off and release 1.0 is not declared.
+- scan_out[7] needs a buffer (signoff/pending). The flow buffers every switching port but the
+  scan ports, which meet a flop; this one's flop also drives two gates. The release run
+  waits for that fix.
 - The Liberty models carry no OCV derate in their setup and hold, and one table per arc,
   so the early clock-to-output is late-valued (scripts/check_views.tcl, on the route-2
   views: up to 25.9 ps optimistic setup at SS and 10.1 ps optimistic hold). `make
