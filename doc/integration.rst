@@ -423,7 +423,7 @@ Open items
 * The models need the margins above until they carry the derate and separate early
   tables.
 * The shift mode has no hand-off SDC. Both source SDC files take the mean arrival from
-  the sign-off tool's own helper, so only the written func SDC stands alone.
+  the sign-off tool's sdc.tcl, so only the written func SDC stands alone.
 * The hand-off SDC and the models are written without the driving cell, which moves the
   mean arrival and gives a neighbour offset of 120.2 ps at SS in the hand-off SDC against
   the 91.1 ps that the flow used (run route-2). The two must be made to agree.
