@@ -60,6 +60,7 @@ remove_fillers
 global_route -start_incremental
 
 puts "port buffers: [add_port_buffers]"
+puts "scan output buffers: [buffer_scan_outputs]"
 
 # slew, and hold on the nets that the buffers split
 repair_design

@@ -146,6 +146,9 @@ foreach chain $chains clock $clocks index {0 1 2 3 4 5 6 7} {
 }
 close $report
 
+# a buffer beside each scan_out pin
+source flow/port_buffers.tcl
+puts "scan output buffers: [buffer_scan_outputs]"
 
 # supply pins of new cells
 global_connect
