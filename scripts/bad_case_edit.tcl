@@ -21,7 +21,8 @@ proc swap {inst replacement} {
 
 # clock
 # Every clock buffer of a register fed by a core_clk input port goes to the weakest hold buffer,
-# so those registers clock late against the neighbours.
+# so those registers clock late against the neighbours, and every register that drives a
+# core_clk output port moves two levels up its clock tree, so that it clocks early.
 proc port_registers {} {
     set block [ord::get_db_block]
     set found {}
@@ -64,6 +65,58 @@ proc weaken_port_clocks {} {
         }
     }
     return [dict keys $swapped]
+}
+
+proc output_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(query|refill|grad)_} [$bterm getName]]} {
+            continue
+        }
+        set net [$bterm getNet]
+        while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+            set inst [$driver getInst]
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $name]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                if {[regexp {^(SDF|DFF)} $name]} {
+                    dict set found [$inst getName] $inst
+                }
+                break
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc early_output_clocks {} {
+    set moved 0
+    foreach register [output_registers] {
+        set clock_pin [$register findITerm CLK]
+        set net [$clock_pin getNet]
+        for {set level 0} {$level < 2} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set upper [[$driver getInst] findITerm A]
+            if {[$upper getNet] eq "NULL"} {
+                break
+            }
+            set net [$upper getNet]
+        }
+        if {$net ne [$clock_pin getNet]} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            incr moved
+        }
+    }
+    if {$moved == 0} {
+        error "no output register moved up its clock tree"
+    }
+    return $moved
 }
 
 # SLVT, every second RVT cell
@@ -168,6 +221,7 @@ switch $case {
         read_database
         set buffers [weaken_port_clocks]
         puts "[llength $buffers] clock buffers on HB1xp67: $buffers"
+        puts "[early_output_clocks] output registers moved two levels up their clock tree"
     }
     slvt {
         read_database
