@@ -8,127 +8,147 @@ whole sampled-softmax engine and its ten fakeram SRAMs. Its datapath runs on cor
 The chip places 32 copies as hard macros from the abstract LEF. Each copy takes query and
 refill packets from its embedding fetch unit on the west edge and sends gradients to its
 gradient writer on the east edge. The register fabric and the chip's test logic connect
-on the north edge, and the south edge has no pins. Signals stay on M2 to M7, while M8 and
-M9 carry only power, so the top routes nothing over a copy.
+on the north edge, and the south edge has no pins. Signals are routed on M2 to M7, while
+M8 and M9 carry only power, so the top routes nothing over a copy.
 
-The block is not signed off yet. Every figure that depends on the layout names its run.
-Run route-2 is the routed database and run signoff-1 is the sign-off run on it (run
-record First full pass). These figures will be replaced by those of the final run. Rules
-taken from the constraints and the flow scripts carry no run name.
+Every figure that depends on the layout names its run. Run clean-1 is the closure
+rebuild from a clean checkout, carried through routing, the hand-off views and sign-off
+(run record Closure, section Clean rebuild, run clean-1). Its sign-off failed on one item
+only, the unbuffered scan_out[7], which is described under Port cells. Run route-2 and
+its sign-off run signoff-1 predate the closure fixes and are named only where a rule of
+the constraints still rests on them. Rules taken from the constraints and the flow
+scripts carry no run name.
 
 Pins
 ----
 
-Every signal pin is a 0.084 um by 0.024 um rectangle at the die edge, on M4 on the west
-and east edges and on M5 on the north edge. Neighbouring pins are at least two tracks
-(0.096 um) apart. ``flow/pins.tcl`` fixes the edge and the layer of every port group, and
-it keeps core_clk and core_rst_n within 2 um of the core's mid-height (116.26 um to
-120.26 um above the south die edge). The pin placer then chooses the place along the edge
-after a first global placement, from the cells that each pin connects to. The positions
-below are therefore those of run route-2. They will move in the next run, because the
-port buffers now go in before that placement, so the top must take them from the final
-LEF or DEF. Positions are pin centres in um from the die's south-west corner.
+Every signal pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge, on M4
+on the west and east edges and on M5 on the north edge. Neighbouring pins are at least
+two tracks (0.096 um) apart. ``flow/pins.tcl`` fixes the edge and the layer of every port
+group, and it keeps core_clk and core_rst_n within 2 um of the core's mid-height
+(116.26 um to 120.26 um above the south die edge). The pin placer then chooses the place
+along the edge after a first global placement, from the cells that each pin connects to,
+with the port buffers already in. The positions below are those of run clean-1.
+Positions are pin centres in um from the die's south-west corner. The block has 897
+signal pins and two supply pins (run clean-1).
 
 The west edge carries 701 pins, all on M4. Positions are heights above the south die edge.
 
 ==================  ===  =====  =========================================================
-ports               dir  count  span (run route-2)
+ports               dir  count  span (run clean-1)
 ==================  ===  =====  =========================================================
-refill_tdata        in   128    9.900 to 47.436
-refill_tuser        in   13     eight bits at 11.724 to 42.060, bits 2, 3, 4 and 12 at
-                                137.004 to 140.652, bit 11 at 234.444
-refill_tready       out  1      88.236
-refill_tlast        in   1      88.332
-refill_tvalid       in   1      88.716
-query_tready        out  1      89.964
-query_tvalid        in   1      90.060
-query_tlast         in   1      91.020
-query_tdata         in   512    91.116 to 215.724
+refill_tdata        in   128    92 bits at 11.820 to 47.148, 22 bits at 206.124 to
+                                221.868, and 14 bits spread between 53.964 and 201.132
+refill_tuser        in   13     bits 0 and 1 at 28.140 and 30.252, bits 2, 3, 4 and 12
+                                at 158.124 to 158.412, bits 5 to 11 at 223.788 to
+                                234.444
+query_tvalid        in   1      88.236
+refill_tlast        in   1      88.620
+refill_tready       out  1      88.812
+refill_tvalid       in   1      89.100
+query_tready        out  1      89.388
+query_tlast         in   1      90.636
+query_tdata         in   512    113.964 to 227.436
 core_rst_n          in   1      116.268
 core_clk            in   1      120.204
-query_tuser         in   40     141.036 to 152.844
+query_tuser         in   40     141.516 to 158.028
 ==================  ===  =====  =========================================================
 
 The east edge carries 83 pins, all on M4. Positions are heights above the south die edge.
 
 ==================  ===  =====  =========================================================
-ports               dir  count  span (run route-2)
+ports               dir  count  span (run clean-1)
 ==================  ===  =====  =========================================================
-grad_tdata          out  64     50.124 to 95.532
-grad_tuser          out  16     69.612 to 96.108
-grad_tlast          out  1      73.740
-grad_tready         in   1      74.028
-grad_tvalid         out  1      74.124
+grad_tdata          out  64     54.444 to 105.996
+grad_tuser          out  16     75.276 to 107.436
+grad_tready         in   1      79.884
+grad_tvalid         out  1      79.980
+grad_tlast          out  1      80.076
 ==================  ===  =====  =========================================================
 
 The north edge carries 113 pins, all on M5. Positions are distances from the west die
 edge.
 
 ==================  ===  =====  =========================================================
-ports               dir  count  span (run route-2)
+ports               dir  count  span (run clean-1)
 ==================  ===  =====  =========================================================
-ahb_hwdata          in   32     4.428 to 20.748
-ahb_hrdata          out  32     5.388 to 19.596
-ahb_haddr           in   12     17.676 to 21.708
-ahb_hwrite          in   1      18.924
-ahb_hsel            in   1      19.020
-ahb_htrans          in   2      bit 1 at 19.116, bit 0 at 179.532
-ahb_hready          in   1      19.212
-ahb_hsize           in   3      20.940 to 21.228
-fabric_rst_n        in   1      21.036
-fabric_clk          in   1      23.628
-ahb_hreadyout       out  1      24.972
-scan_out            out  8      91.212 to 91.980
-ahb_hresp           out  1      91.596
-scan_in             in   8      178.668 to 179.340
-scan_en             in   1      179.436
+ahb_hrdata          out  32     4.332 to 19.500
+ahb_hwdata          in   32     4.428 to 17.484
+ahb_hreadyout       out  1      4.908
+ahb_haddr           in   12     12.876 to 16.044
+ahb_hsize           in   3      13.164 to 13.644
+ahb_hsel            in   1      14.988
+ahb_htrans          in   2      bit 1 at 15.084, bit 0 at 179.532
+ahb_hready          in   1      15.180
+ahb_hwrite          in   1      15.468
+fabric_rst_n        in   1      19.308
+fabric_clk          in   1      20.460
+scan_out            out  8      88.044 to 88.716
+ahb_hresp           out  1      88.908
+scan_en             in   1      145.932
+scan_in             in   8      178.764 to 179.436
 ahb_hprot           in   4      179.628 to 179.916
 ahb_hmastlock       in   1      180.012
 ahb_hburst          in   3      180.108 to 180.300
 ==================  ===  =====  =========================================================
 
-The unread AHB inputs (hburst, hprot, hmastlock and htrans[0]), the constant ahb_hresp and
-the scan pins, whose chains are stitched only after the pins are placed, have no cell to
-pull them, so they sit at the north-east corner and in the middle of the north edge.
+The unread AHB inputs (hburst, hprot, hmastlock and htrans[0]), the constant ahb_hresp,
+and the scan_in and scan_out pins, whose chains are stitched only after the pins are
+placed, have no cell to pull them. They sit at the north-east corner and in the middle
+of the north edge. The scan output buffers that the next rebuild adds go in at stitching,
+after the pins are placed, so they should not move the pins. The top should still take
+the positions from the final LEF or DEF of the run that it integrates.
 
 Clocks
 ------
 
-core_clk enters on the west edge on M4 at mid-height (120.204 um in run route-2), level
+core_clk enters on the west edge on M4 at mid-height (120.204 um in run clean-1), level
 with the central band that carries the datapath. fabric_clk enters on the north edge on
-M5 among the AHB pins (23.628 um from the west die edge in run route-2). The two clocks
+M5 among the AHB pins (20.460 um from the west die edge in run clean-1). The two clocks
 are asynchronous, and every crossing inside the block is a handshake with held data or a
 synchronizer, so the top needs no timing between them.
 
 core_clk drives a tree of SLVT BUFx12 buffers to 12,362 registers and, through ten ICGx4
-clock gates, to the SRAM clock pins. The SRAMs clock 26 to 60 ps ahead of the register
-mean at SS (run route-2), which eases their input hold. fabric_clk drives 296 registers.
+clock gates, to the SRAM clock pins. fabric_clk drives 296 registers (run clean-1). The
+SRAMs clock 31.8 to 71.2 ps ahead of the register mean at SS and 21.3 to 49.1 ps ahead at
+FF (run clean-1), which eases their input hold.
 
-Insertion delays are in ps from the clock pin, as min, mean and max over the registers,
-with extracted parasitics and without derates. Sign-off times them with the SDC's BUFx4
-driving the clock pin. The last column starts from an ideal edge at the pin instead,
-which is how the Liberty models carry them and how the top should count them under its
-own driver.
+Insertion delays are in ps from the clock pin, as min, mean and max over the sinks, with
+extracted parasitics and without derates. They are timed with the SDC's BUFx4 driving the
+clock pin, as sign-off times them.
 
-===============================  ======  =====================  =====================  ==========
-sinks                            corner  BUFx4 at the pin       ideal edge at the pin  run
-===============================  ======  =====================  =====================  ==========
-core_clk, 12,362 registers       SS      233.9, 258.9, 295.5    204.6, 229.8, 266.2    route-2
-core_clk, 12,362 registers       TT      mean 198.5             not measured           signoff-1
-core_clk, 12,362 registers       FF      152.5, 166.0, 199.8    141.1, 154.6, 188.4    route-2
-core_clk, 953 port registers     SS      243.7, 262.8, 295.5    not measured           route-2
-core_clk, 953 port registers     FF      157.7, 172.2, 199.8    not measured           route-2
-core_clk, 10 SRAM clock pins     SS      199.3 to 233.0         not measured           route-2
-core_clk, 10 SRAM clock pins     FF      125.9 to 150.7         not measured           route-2
-fabric_clk, 296 registers        SS      90.8, 95.5, 104.1      79.7, 84.3, 92.9       route-2
-fabric_clk, 296 registers        TT      mean 72.9              not measured           signoff-1
-fabric_clk, 296 registers        FF      56.7, 60.4, 67.4       51.6, 55.3, 62.3       route-2
-===============================  ======  =====================  =====================  ==========
+===============================  ======  ======================  ==========
+sinks                            corner  min, mean, max (ps)     run
+===============================  ======  ======================  ==========
+core_clk, 12,362 registers       SS      235.7, 262.1, 289.7     clean-1
+core_clk, 12,362 registers       TT      178.8, 200.5, 226.6     clean-1
+core_clk, 12,362 registers       FF      147.8, 167.3, 193.5     clean-1
+core_clk, 953 port registers     SS      241.4, 266.0, 289.7     clean-1
+core_clk, 953 port registers     FF      155.9, 173.5, 193.5     clean-1
+core_clk, 10 SRAM clock pins     SS      190.9, 214.4, 230.3     clean-1
+core_clk, 10 SRAM clock pins     FF      118.3, 133.9, 146.1     clean-1
+fabric_clk, 296 registers        SS      91.1, 97.8, 109.3       clean-1
+fabric_clk, 296 registers        TT      68.9, 75.4, 86.4        clean-1
+fabric_clk, 296 registers        FF      56.7, 63.1, 74.2        clean-1
+===============================  ======  ======================  ==========
 
-The BUFx4 at the pin adds about 29 ps to core_clk at SS and 11 ps at FF (run route-2).
-Every register must clock at 350 ps or less at SS, counted with the BUFx4. Across the
-block the clock skew was 61.7 ps, and the port registers lay within 36.7 ps of the mean
-against a limit of 62 ps (run signoff-1).
+The Liberty models carry the clock-tree path from an ideal edge at the pin instead, which
+is how the top should count it under its own driver. The table gives the earliest and the
+latest sink of each model (rising edge).
+
+==========  ====================  ====================  ====================  ==========
+clock       SS (ps)               TT (ps)               FF (ps)               run
+==========  ====================  ====================  ====================  ==========
+core_clk    160.2 to 265.7        125.4 to 213.4        105.6 to 185.5        clean-1
+fabric_clk  78.3 to 101.3         60.4 to 81.5          50.8 to 71.1          clean-1
+==========  ====================  ====================  ====================  ==========
+
+Comparing the latest core_clk register with the model's maximum, the BUFx4 at the pin
+adds about 24 ps at SS and 8 ps at FF (run clean-1). Every register must clock at 350 ps
+or less at SS, counted with the BUFx4, and the port registers must lie within 62.5 ps of
+the register mean. In run clean-1 the clock skew across the block was 53.9 ps, the port
+registers lay 20.7 ps before to 27.6 ps after the mean at SS, and the worst clock slew was
+37.8 ps at TT against a limit of 60 ps.
 
 Port budgets
 ------------
@@ -154,18 +174,49 @@ scan ports in shift           per chain   3000, 0               3000, 0
 core_rst_n                    none        0, bound 1250         none
 ============================  ==========  ====================  ====================
 
-Our port registers clock at about 260 ps at SS (run route-2), while the fetch unit and
-the gradient writer clock theirs at 350 ps. The SDC therefore adds the difference
-between the neighbours' latency and our own mean arrival wherever it tightens a budget,
-which is the setup of every core_clk input and the hold of every core_clk output. The looser sides
-(input hold and output setup) stay as specified. The neighbours' latency is taken as
-350 ps at SS, 268 ps at TT and 224 ps at FF, which is 350 ps scaled by our own tree's TT
-to SS and FF to SS ratios of run signoff-1 (0.767 and 0.641). A session that times
-several corners takes the largest offset, and the offset is zero before the clock tree
-exists. On run route-2 the offset is 91.1 ps at SS, 69.5 ps at TT and 58.0 ps at FF, so
-the flow, which times SS and FF together, uses 91.1 ps. These neighbour latencies are
+The fetch unit and the gradient writer clock their port registers at 350 ps at SS, while
+ours clock at a mean of 266.0 ps and all our registers at a mean of 262.1 ps (run
+clean-1). The SDC therefore adds the neighbour offset, which is the neighbours' latency
+minus our own mean register arrival, wherever it tightens a budget. That is the setup (-max) of every query, refill and gradient input and
+the hold (-min) of every query, refill and gradient output. The looser sides (input hold
+and output setup) stay as specified. The neighbours' latency is taken as 350 ps at SS,
+268 ps at TT and 224 ps at FF, which is 350 ps scaled by our own tree's TT to SS and FF to
+SS ratios of run signoff-1 (0.767 and 0.641). The SDC fixes these values. In run clean-1
+the same ratios are 0.765 and 0.638. A session that times several corners takes the
+largest offset, and the offset is zero before the clock tree exists.
+
+============  ==========================  ============================  ==========
+corner        mean register arrival (ps)  offset applied (ps)           run
+============  ==========================  ============================  ==========
+SS            262.1                       87.9                          clean-1
+TT            200.5                       67.5                          clean-1
+FF            167.3                       56.7                          clean-1
+============  ==========================  ============================  ==========
+
+Sign-off times one corner a session, so it applied each corner's own offset. The written
+hand-off SDC ``6_final_func.sdc`` is timed at SS and carries 87.8884 ps (for example
+587.8884 ps on the query inputs, 537.8884 ps on the refill inputs, 712.8884 ps on
+grad_tready and -87.8884 ps on the query, refill and gradient outputs). These neighbour latencies are
 assumptions about the top. If the chip builds the neighbours' trees to other latencies,
 the SDC must change with them.
+
+``scripts/clock_insertion.tcl`` times the ports once more against virtual neighbour
+clocks at 350 ps at SS and 224 ps at FF, on 1,564 port budgets. Its worst slacks are
+below in ps.
+
+===========  ======  ===========  ==========  ============  ===========  ==========
+ports        corner  input setup  input hold  output setup  output hold  run
+===========  ======  ===========  ==========  ============  ===========  ==========
+query        SS      +207.5       +152.9      +617.5        +18.8        clean-1
+query        FF      +435.3       +75.9       +660.9        +3.6         clean-1
+refill       SS      +386.2       +156.6      +654.4        +31.1        clean-1
+refill       FF      +559.0       +80.6       +706.9        +7.1         clean-1
+gradient     SS      +88.9        +157.2      +397.9        +51.8        clean-1
+gradient     FF      +312.4       +84.0       +502.1        +7.8         clean-1
+===========  ======  ===========  ==========  ============  ===========  ==========
+
+The worst output hold at both corners is query_tready, and the worst input setup is
+grad_tready at SS.
 
 The scan ports have a zero delay in function, with their paths bounded to one core
 period, because they carry data only in shift. The scan ports of chains 0 to 6 and
@@ -173,16 +224,77 @@ scan_en count from core_clk, and scan_in[7] and scan_out[7] from fabric_clk. cor
 is asynchronous. Its path inside the block is bounded to 1250 ps and has no hold check,
 and the same holds for every path between the two clocks.
 
-Run signoff-1 was timed before the neighbour offset was added. Under the other budgets
-the block met setup and hold in both modes at SS, TT and FF, with a worst functional
-setup slack of +26.0 ps at SS and a worst hold slack of +4.4 ps at FF (run signoff-1).
+Sign-off timed both modes at SS, TT and FF with the neighbour offset in place. The block
+met setup and hold everywhere (run clean-1).
+
+==============================  ===========  ===========  ===========  ==========
+worst slack (ps)                SS           TT           FF           run
+==============================  ===========  ===========  ===========  ==========
+setup, function                 +50.1        +222.2       +300.2       clean-1
+hold, function and shift        +16.7        +12.6        +3.1         clean-1
+output hold, function           +37.4        +22.8        +15.8        clean-1
+output setup, function          +328.7       +409.3       +457.6       clean-1
+setup, shift                    +559.7       +759.8       +872.9       clean-1
+core_rst_n recovery             +870.9       +964.5       +1011.7      clean-1
+==============================  ===========  ===========  ===========  ==========
+
+Port cells
+----------
 
 Every input, the clock pins included, is driven by a BUFx4_ASAP7_75t_L (pin Y) in both
 modes, and every output drives 5 fF. The sign-off limits (``signoff/sse_engine.limits.toml``)
 fix the same driver and load for every port, with a slew limit of 320 ps at SS. The top's
 driver at each input should be no weaker than a BUFx4 and each output's load, wire
 included, no more than 5 fF, or the copy's port timing must be run again with the real
-figures.
+figures. In run clean-1 no pin exceeded the slew limit (worst 272.6 ps at FF, 261.3 ps at
+SS). The models give the capacitance that the top's driver sees at each input, wire
+included. It is at most 15.9 fF on the signal inputs (query_tvalid) and 15.7 fF on
+core_clk (``sse_engine_ss.lib``, run clean-1).
+
+Every switching port gets a BUFx4 beside its pin before global placement
+(``flow/port_buffers.tcl``), so it is placed and timed through every later stage. Run
+clean-1 placed 869 of them. The cells that the pins meet in that run are listed below.
+
+=====================================  =====  ===============================================
+ports                                  count  first cell inside the pin (run clean-1)
+=====================================  =====  ===============================================
+inputs with hold delay                 697    HB4xp67 delay cell, then the port's BUFx4
+                                              (all query_tdata, query_tuser and
+                                              refill_tdata bits, 12 refill_tuser bits, 4
+                                              ahb_haddr bits and fabric_rst_n)
+other switching inputs                 53     the port's BUFx4
+scan_en                                1      its port buffer, resized to BUFx16f
+scan_in                                8      a BUFx16f wire buffer
+core_clk, fabric_clk                   2      the root BUFx12 of the clock tree
+unread inputs                          10     none (hburst, hprot, hmastlock, htrans[0],
+                                              refill_tuser[11])
+outputs                                118    driven by the port's BUFx4
+scan_out[0] to scan_out[6]             7      driven by a BUFx16f wire buffer
+scan_out[7]                            1      driven by the last flop of chain 7
+=====================================  =====  ===============================================
+
+scan_out[7] is the one port that meets logic in run clean-1. The last flop of the fabric
+chain (u_ahb_regs.write_word[9]) drives the pin and also two gates, and sign-off failed
+on it for that reason. The flow now adds a BUFx4 beside each scan_out pin when its chain
+is stitched (``flow/scan_stitch.tcl`` with ``flow/port_buffers.tcl``), so in the next
+rebuild all eight scan outputs are buffered.
+
+Hold repair uses the platform's HB delay cells. In run clean-1 it left 1,754 hold buffers,
+all HB4xp67, against 7,899 in run route-2. The largest class is on the port paths,
+because the input budget's -min 0 leaves the query and refill inputs short of hold at FF.
+
+====================  =======  ======  =========  ==========
+class                 buffers  share   endpoints  area (um2)
+====================  =======  ======  =========  ==========
+port paths            777      44.3%   778        79.30
+scan shift (SI)       542      30.9%   541        55.32
+other D pins          379      21.6%   424        38.68
+SRAM inputs           56       3.2%    56         5.72
+total                 1,754    100%    1,799      179.01
+====================  =======  ======  =========  ==========
+
+These are the figures of run clean-1 (``scripts/hold_buffers.tcl``). No hold buffer sits
+on a clock crossing or the reset release.
 
 Resets
 ------
@@ -217,7 +329,8 @@ query_tready, refill_tready and grad_tvalid fall as soon as core_rst_n falls, wi
 without a clock, so the neighbours see no transfer during a core reset. Either reset may
 also be applied alone, with the effects given in the interface specification, Resets.
 core_rst_n reaches asynchronous set and reset pins, so the top must drive it without
-glitches. Its recovery slack into the synchronizer was +908.9 ps at SS (run signoff-1).
+glitches. A gate-level simulation of the final netlist found no unknown value on the
+handshake and AHB outputs during reset or after release (run clean-1).
 
 Scan
 ----
@@ -226,21 +339,22 @@ Full scan has eight chains, each from scan_in[n] to scan_out[n]. Chains 0 to 6 s
 core_clk and chain 7 on fabric_clk, and no chain mixes clocks. Shift is timed at 100 MHz
 (10 ns) on both clocks, with the scan port budgets given above.
 
-=======  ==========  ================================
-chain    clock       scan flops (run route-2)
-=======  ==========  ================================
-0 to 5   core_clk    1,766 each
-6        core_clk    1,761
-7        fabric_clk  263
-=======  ==========  ================================
+=======  ==========  ===============================  ===========================
+chain    clock       scan flops (run clean-1)         end to end (run clean-1)
+=======  ==========  ===============================  ===========================
+0 to 5   core_clk    1,766 each                       not inverted
+6        core_clk    1,761                            inverted
+7        fabric_clk  263                              inverted
+=======  ==========  ===============================  ===========================
 
-Of the block's flops, 12,620 are on chains (run route-2). The 38 flops with an
+Of the block's 12,658 flops, 12,620 are on chains (run clean-1). The 38 flops with an
 asynchronous set or reset are not on a chain. They are the 32 ahb_hrdata flops, the AHB
 write flag, the two immediate flops of the core reset synchronizer and the query_tready,
 refill_tready and grad_tvalid flops. The kit's scan flop has only an inverting output, so
-the chains invert between stages. A gate-level shift of a random pattern and of a
-four-state step passed on all eight chains (run route-2). The RTL ties scan_out low, so
-the chains exist only in the layout netlist.
+the chains invert between stages and a chain with an odd number of flops inverts end to
+end. A gate-level shift of a random pattern and of a four-state step passed on all eight
+chains (run clean-1). The RTL ties scan_out low, so the chains exist only in the layout
+netlist.
 
 scan_en is high for the whole shift and low in function, and neither mode times it as a
 data path. While high it holds both internal resets off and opens every clock gate. The
@@ -270,54 +384,58 @@ M9         vertical    top straps, supply pins,    1.6         1.6           10
                        bump landing
 =========  ==========  ==========================  ==========  ============  ==========
 
-The M8 and M9 pitch is that of ``flow/pdn.tcl``. Run route-2 was built with 21.6 um
-instead, which left some VDD bumps without a strap.
-
-For the IR drop the block assumes flip-chip bumps on a 50 um pitch counted from the die's
-south-west corner, with 16 um pads, in a checkerboard with VDD on the corner bump (VDD
-where column plus row is even). On this die that gives 20 bumps, 10 on each rail, in
-four columns at x = 25, 75, 125 and 175 um and five rows at y = 25 to 225 um. The pads of
-the east column reach past the core. The grid is aligned so that each pad covers two
-straps of its own rail, and ``flow/pdn.tcl`` stops if any bump lacks one. A pad anywhere
-else over the core still covers at least one strap of each rail, because it is wider than
-the pair pitch.
+The M8 and M9 straps are placed from the bump array (``flow/bumps.tcl``, used by
+``flow/pdn.tcl``). The block assumes flip-chip bumps on a 50 um pitch counted from the
+die's south-west corner, with 16 um pads, in a checkerboard with VDD on the corner bump
+(VDD where column plus row is even). On this die that gives 20 bumps, 10 on each rail, in
+four columns at x = 25, 75, 125 and 175 um and five rows at y = 25 to 225 um. The pair
+pitch of 10 um divides the bump pitch, and the straps are phased so that two straps of
+each rail lie under every pad, in both directions. The stage stops if any bump lacks a
+strap of its own rail. In run clean-1 every one of the 20 bumps had two straps of its
+rail, and the LEF carries 18 M9 and 23 M8 straps of each rail.
 
 The drop figures below hold only for this bump array. Copies placed on a pitch that is a
 multiple of 50 um in both directions (for example 200 um by 250 um) and in the same
 orientation all see it. A copy on another bump phase or mirrored is still fed on both
-rails, but its drop must be analyzed again with the real bump positions.
+rails, because a pad anywhere over the core covers straps of both rails, but its drop
+must be analyzed again with the real bump positions.
 
-======  ===============  =================  ==========================================
-rail    drop             share of the 3%    worst place (um)
-======  ===============  =================  ==========================================
-VDD     28.5 mV, 4.07%   136%, over         under the logit buffer (120.3, 21.9)
-VSS     14.6 mV, 2.09%   70%                a dot-stream clock buffer (92.7, 84.8)
-======  ===============  =================  ==========================================
+The analysis is static at 0.70 V, with ideal sources at 60 points of each rail (three
+points on each of the two straps under each pad, ``signoff/power_sources.toml``), and
+with the workload's power plus 2.0 mW for each fakeram_256x128 and 0.8 mW for the logit
+buffer. The limit is 3% of 0.70 V (21 mV) on each rail.
 
-These are the figures of run signoff-1 on the old grid with 21.6 um top straps, where no
-VDD strap crossed the three VDD pads at x = 125 um, so only 7 of the 10 VDD bumps fed the
-block. The analysis is static at 0.70 V, with ideal sources where the M9 straps cross
-each pad, and with the workload's power plus 2.0 mW for each fakeram_256x128 and 0.8 mW
-for the logit buffer. The new grid has not been analyzed yet. The 3% counts from ideal
-sources at the pads, so whatever the bumps, the package and the chip's own distribution
-lose comes on top of the block's drop, and the chip's budget for each rail must hold both.
+======  ===============  ===============  ===================  ==============================
+rail    drop             share of the 3%  left for the top     worst place (um)
+======  ===============  ===============  ===================  ==============================
+VDD     9.21 mV, 1.32%   43.9%            11.8 mV, 1.68%       a core_clk tree buffer,
+                                                               clkbuf_6_3__f_core_clk_regs
+                                                               (47.25, 86.13)
+VSS     8.73 mV, 1.25%   41.6%            12.3 mV, 1.75%       the same buffer (47.25, 85.86)
+======  ===============  ===============  ===================  ==============================
 
-On the workload run the block takes 54.8 mW at TT, of which 24.1 mW is in the SRAMs,
-10.5 mW in the clock network and 1.5 mW leakage (run signoff-1). The 32 copies take about
-1.75 W on the same workload (run signoff-1).
+These are the figures of run clean-1. The 3% counts from ideal sources at the pads, so
+whatever the bumps, the package and the chip's own distribution lose comes on top of the
+block's drop. If the chip holds each copy to 3% in all, the top's share is what the
+column "left for the top" gives, which is 56.1% of the budget on VDD and 58.4% on VSS.
+
+On the workload run the block takes 54.6 mW at TT, of which 24.1 mW is in the SRAMs,
+10.5 mW in the clock network and 1.5 mW leakage (run clean-1). The SRAM figure includes
+the fixed allowances above (18.8 mW in all). The 32 copies take about 1.75 W on the same
+workload (32 times the figure of run clean-1).
 
 Keep-outs and layers
 --------------------
 
-Signals are routed on M2 to M7 and reach the cells' M1 pins through vias only. M8 and M9
-carry only VDD and VSS. The abstract LEF obstructs M1 to M9 and the implant layers over
-the whole block, so the top places no cell inside the outline and routes no wire over
-it, its own power grid included. Power reaches a copy only through the bumps on its M9
-straps. Pins are reached from outside the outline, on M4 from the west and east and on M5
-from the north. Note that the abstract's obstruction starts 0.187 um above the south die
-edge, and the top should treat that strip as blocked as well. The halos around the SRAMs
-(2 um beside and 2.16 um above and below each macro) lie inside the core and do not
-concern the top.
+Signals are routed on M2 to M7 and reach the cells' M1 pins through vias only. Run
+clean-1 has no signal wire on M1, M8 or M9. M8 and M9 carry only VDD and VSS. The abstract
+LEF obstructs M1 to M9 and the implant layers over the whole block, so the top places no
+cell inside the outline and routes no wire over it, its own power grid included. Power
+reaches a copy only through the bumps on its M9 straps. Pins are reached from outside the
+outline, on M4 from the west and east and on M5 from the north. Note that the abstract's
+obstruction starts 0.139 um above the south die edge (run clean-1), and the top should
+treat that strip as blocked as well. The halos around the SRAMs (2 um beside and 2.16 um
+above and below each macro) lie inside the core and do not concern the top.
 
 What rests on the SRAM views
 ----------------------------
@@ -329,9 +447,10 @@ the following figures are estimates.
 * SRAM timing at SS and FF. The typical arcs are used at both corners under a 10% derate
   each way, twice that of the standard cells. The read path is 218 ps typical and 240 ps
   derated.
-* The SRAMs' share of the power (24.1 mW of 54.8 mW, run signoff-1) and therefore the
-  total.
-* The IR drop, which adds fixed SRAM allowances to the workload's power.
+* The SRAMs' share of the power (24.1 mW of 54.6 mW, run clean-1) and therefore the
+  total. Of the 24.1 mW, 18.8 mW is the fixed allowance and the rest comes from the
+  typical Liberty.
+* The IR drop, which adds the same allowances to the workload's power.
 * DRC and LVS inside the SRAMs. The GDS holds the fakeram cells empty, DRC took them as
   black boxes with their LEF pins, and LVS traced metal to their pins only.
 
@@ -350,83 +469,94 @@ view            file                        written by                          
 ==============  ==========================  ==================================  ==================================
 layout          6_final.gds                 ``make gds``, the stock stream-out  DRC on 92 of the die's 456
                                             with the fakeram cells empty        windows and LVS by traced metal
-                                                                                (run signoff-1)
+                                                                                (run clean-1)
 abstract        sse_engine.lef              ``flow/views.tcl``                  size, pins, edges, supplies and
                                             (write_abstract_lef)                obstructions against the DEF
-                                                                                (views check, run route-2)
-netlist         6_final.v                   ``make finish``                     equivalence with the RTL and gate
+                                                                                (views check, run clean-1)
+netlist         6_final.v                   ``make finish``                     equivalence with the synthesized
+                                                                                netlist and with the RTL, and gate
                                                                                 simulation of all ten testbench
-                                                                                runs (run signoff-1), ports
-                                                                                against the DEF (views check,
-                                                                                run route-2)
-SDC, func       6_final.sdc                 ``flow/views.tcl`` (write_sdc at    sign-off of its source,
+                                                                                runs (run clean-1), ports against
+                                                                                the DEF (views check, run clean-1)
+SDC, func       6_final_func.sdc            ``flow/views.tcl`` (write_sdc at    sign-off of its source,
                                             SS from ``constraints/func.sdc``)   ``constraints/func.sdc``
-SDC, shift      ``constraints/shift.sdc``   not written as a view               sign-off of the source
+SDC, shift      6_final_shift.sdc           ``flow/views.tcl`` (write_sdc at    sign-off of its source,
+                                            SS from ``constraints/shift.sdc``)  ``constraints/shift.sdc``
 parasitics      6_final.spef                ``make finish``, the platform's     every net annotated at every
-                                            extraction rules                    corner (run signoff-1)
+                                            extraction rules                    corner (run clean-1)
 Liberty         sse_engine_ss.lib,          ``flow/views.tcl``                  interface arcs against the block
                 sse_engine_tt.lib,          (write_timing_model), one corner    at each corner (views check, run
-                sse_engine_ff.lib           a session                           route-2)
+                sse_engine_ff.lib           a session                           clean-1)
 ==============  ==========================  ==================================  ==================================
 
-The Liberty corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). One
-SPEF serves all three, because the kit has one set of extraction rules. The models are
-written without the SDC's driving cell and port load, so the top applies its own. They
-list VDD and VSS as plain input pins. The hand-off SDC keeps the 5 fF port load and leaves
-out the driving cell.
+The equivalence checks compare the netlists with scan_en low, so they leave out the eight
+scan outputs. The comparison with the RTL rests on random simulation for 202 of its
+39,762 compare points (run clean-1).
+
+Each hand-off SDC is the mode's SDC as sign-off reads it, written out with the reference
+register that it chose and the neighbour offset at SS, so it stands alone. It keeps the
+BUFx4 driving cell and the 5 fF port load. The Liberty corners are SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C). One SPEF serves all three, because the kit has one
+set of extraction rules. The models are written without the SDC's driving cell and port
+load, so the top applies its own. They list VDD and VSS as plain input pins.
 
 Margins for the models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views check of run route-2 found the abstract, the DEF and the netlist consistent,
-and the models within 0.4 ps of the block on every arc but the minimum clock-to-output
-when neither side is derated. It also found two limits of write_timing_model, which the
-top must cover with margin until the models are built another way.
+The views check of run clean-1 found the abstract, the DEF and the netlist consistent
+(899 pins in the LEF and the DEF, 897 signal ports in the netlist and each model). Without
+derates on either side the models agree with the block within 0.3 ps on every arc but the
+minimum clock-to-output. The check reported 18 misses from two limits of
+write_timing_model, which the top must cover with margin until the models are built
+another way.
 
-* The setup and hold times at the inputs carry no derate. Sign-off derates the data path
-  and the clock path by 5% against each other, so the model is optimistic by 5% of the
-  port's data path plus our clock insertion.
+* The setup and hold times at the inputs carry no OCV derate. Sign-off derates the data
+  path and the clock path by 5% against each other, so the model is optimistic by 5% of
+  the port's data path plus our clock insertion.
 * Each arc has a single table, so the early clock-to-output takes the late values. The
   hold check at the receiver of an output is then optimistic.
 
 The maximum clock-to-output needs no margin, because it is a cell delay that the top's
-own 5% derate scales like any other.
+own 5% derate scales like any other. It matched the block within 0.3 ps on grad_tdata[0]
+and ahb_hrdata[0] at every corner (run clean-1).
 
-=========================================  =========================  ===================
-check at the top                           gap found (ps), SS, TT,    margin to add (ps),
-                                           FF (run route-2)           SS, TT, FF
-=========================================  =========================  ===================
-setup and hold at core_clk inputs          20.7 to 25.9, 15.6 to      26, 19, 16
-                                           19.0, 12.4 to 15.4
-setup and hold at AHB inputs               8.9, 6.5, 5.1              9, 7, 6
-hold at the receiver of a core_clk output  10.1, 7.2, 5.3             11, 8, 6
-=========================================  =========================  ===================
+=========================================  ===============================  ===================
+check at the top                           gap found (ps), SS, TT, FF       margin to add (ps),
+                                           (run clean-1)                    SS, TT, FF
+=========================================  ===============================  ===================
+setup and hold at core_clk inputs          20.5 to 27.3, 15.2 to 20.1,      28, 21, 17
+                                           12.6 to 16.2
+setup at AHB inputs                        9.8, 7.1, 5.8                    10, 8, 6
+hold at the receiver of a core_clk output  17.3 to 18.2, 11.8 to 12.4,      19, 13, 10
+                                           8.9 to 9.3
+=========================================  ===============================  ===================
 
-Each gap was measured on one bit of its group (query_tdata[0] and grad_tready,
-ahb_haddr[0] setup, grad_tdata[0]). For a port with a longer internal path the top should
-take 5% of that path plus our insertion delay where it is larger. The AHB outputs were
-not measured, and the same cause applies to them.
+Each gap was measured on one bit of its group (query_tdata[0] setup and hold and
+grad_tready setup, ahb_haddr[0] setup, grad_tdata[0]). The lower figure of the output
+row is with derates on both sides and the higher one without. The margins are the largest
+gap of each row rounded up to the next picosecond. For a port with a longer internal path
+the top should take 5% of that path plus our insertion delay where it is larger. The hold
+at the AHB inputs and the minimum clock-to-output of the AHB outputs were not measured in
+clean-1, and the same causes apply to them.
 
 Open items
 ----------
 
-* The VDD drop was 4.07% against 3% (run signoff-1). The grid of ``flow/pdn.tcl`` puts
-  straps of each rail under every pad but has not been analyzed yet.
-* Against a neighbour clocked at 350 ps, the gradient outputs of run route-2 miss hold by
-  31.6 ps at SS and 34.8 ps at FF. The neighbour offset in the SDC lets the flow repair
-  this in the next run.
-* Nine pins were over the 320 ps slew limit at SS (worst 408.5 ps) and 58 ports met logic
-  with no buffer (run signoff-1). The port buffers now go in at placement and the ECO
-  stage repairs the slew, and neither has been through a full run yet.
+* scan_out[7] met logic with no buffer in run clean-1, which failed sign-off. The flow
+  now buffers all eight scan outputs at stitching, and that has not been through a full
+  run yet.
+* The models need the margins above until they carry the OCV derate and separate early
+  tables (18 misses in the views check of run clean-1).
+* The hand-off SDC holds the SS offset (87.9 ps in run clean-1). A top that times TT or
+  FF from it gets a tighter budget than sign-off used at those corners (67.5 ps and
+  56.7 ps).
+* The neighbour latencies at TT and FF rest on the tree ratios of run signoff-1, which
+  differ from those of run clean-1 by 0.003 at most.
 * The pin positions move with the placement until the final run. Freezing them, for
   example from the final DEF, would let the chip plan its channels once.
-* The models need the margins above until they carry the derate and separate early
-  tables.
-* The shift mode has no hand-off SDC. Both source SDC files take the mean arrival from
-  the sign-off tool's sdc.tcl, so only the written func SDC stands alone.
-* The hand-off SDC and the models are written without the driving cell, which moves the
-  mean arrival and gives a neighbour offset of 120.2 ps at SS in the hand-off SDC against
-  the 91.1 ps that the flow used (run route-2). The two must be made to agree.
+* The IR drop holds only for the bump array assumed here. A copy on another bump phase
+  or orientation needs its own analysis.
 * The fakeram views stand in for the real SRAMs, so the GDS is not complete and the
-  figures listed under What rests on the SRAM views remain estimates.
-* DRC ran on 92 of the die's 456 windows (run signoff-1).
+  figures listed under What rests on the SRAM views remain estimates. They rest on
+  typical-only views.
+* DRC ran on 92 of the die's 456 windows (run clean-1).
