@@ -1,16 +1,16 @@
 name,figure,value
 sse_engine,bench_cycles_per_query,514.4
 sse_engine,bench_peak_cycles_per_query,514.4
-sse_engine,cell_area_um2,11449.1
+sse_engine,cell_area_um2,11461.1
 sse_engine,core_area_um2,42243.9
 sse_engine,die_area_um2,43144.1
 sse_engine,excepted_endpoints,1923
 sse_engine,exceptions,18
-sse_engine,hold_slack_ns,0.003084
+sse_engine,hold_slack_ns,0.004362
 sse_engine,max_delays_ns,1.25
 sse_engine,period_ns,1.25
-sse_engine,power_mw,54.5614
-sse_engine,setup_slack_ns,0.05006
+sse_engine,power_mw,54.5625
+sse_engine,setup_slack_ns,0.047662
 sse_engine,synth_cells,74058
 sse_engine,timed_endpoints,53487
-sse_engine,wire_length_um,486142
+sse_engine,wire_length_um,486301
