@@ -11,13 +11,14 @@ gradient writer on the east edge. The register fabric and the chip's test logic 
 on the north edge, and the south edge has no pins. Signals are routed on M2 to M7, while
 M8 and M9 carry only power, so the top routes nothing over a copy.
 
-Every figure that depends on the layout names its run. Run clean-1 is the closure
-rebuild from a clean checkout, carried through routing, the hand-off views and sign-off
-(run record Closure, section Clean rebuild, run clean-1). Its sign-off failed on one item
-only, the unbuffered scan_out[7], which is described under Port cells. Run route-2 and
-its sign-off run signoff-1 predate the closure fixes and are named only where a rule of
-the constraints still rests on them. Rules taken from the constraints and the flow
-scripts carry no run name.
+Every figure that depends on the layout names its run. Run clean-2 is the final rebuild
+from a clean checkout, carried through routing, the hand-off views and sign-off (run
+record Release, section Run clean-2). It differs from the closure rebuild, run clean-1
+(run record Closure, section Clean rebuild, run clean-1), in one flow change only, the
+BUFx4 beside each scan_out pin that is described under Port cells. Its sign-off passed
+every check that applies to the block. Run route-2 and its sign-off run signoff-1 predate
+the closure fixes and are named only where a rule of the constraints still rests on them.
+Rules taken from the constraints and the flow scripts carry no run name.
 
 Pins
 ----
@@ -28,14 +29,14 @@ two tracks (0.096 um) apart. ``flow/pins.tcl`` fixes the edge and the layer of e
 group, and it keeps core_clk and core_rst_n within 2 um of the core's mid-height
 (116.26 um to 120.26 um above the south die edge). The pin placer then chooses the place
 along the edge after a first global placement, from the cells that each pin connects to,
-with the port buffers already in. The positions below are those of run clean-1.
-Positions are pin centres in um from the die's south-west corner. The block has 897
-signal pins and two supply pins (run clean-1).
+with the port buffers already in. The positions below are those of run clean-2, and
+every pin sits where it sat in run clean-1. Positions are pin centres in um from the
+die's south-west corner. The block has 897 signal pins and two supply pins (run clean-2).
 
 The west edge carries 701 pins, all on M4. Positions are heights above the south die edge.
 
 ==================  ===  =====  =========================================================
-ports               dir  count  span (run clean-1)
+ports               dir  count  span (run clean-2)
 ==================  ===  =====  =========================================================
 refill_tdata        in   128    92 bits at 11.820 to 47.148, 22 bits at 206.124 to
                                 221.868, and 14 bits spread between 53.964 and 201.132
@@ -57,7 +58,7 @@ query_tuser         in   40     141.516 to 158.028
 The east edge carries 83 pins, all on M4. Positions are heights above the south die edge.
 
 ==================  ===  =====  =========================================================
-ports               dir  count  span (run clean-1)
+ports               dir  count  span (run clean-2)
 ==================  ===  =====  =========================================================
 grad_tdata          out  64     54.444 to 105.996
 grad_tuser          out  16     75.276 to 107.436
@@ -70,7 +71,7 @@ The north edge carries 113 pins, all on M5. Positions are distances from the wes
 edge.
 
 ==================  ===  =====  =========================================================
-ports               dir  count  span (run clean-1)
+ports               dir  count  span (run clean-2)
 ==================  ===  =====  =========================================================
 ahb_hrdata          out  32     4.332 to 19.500
 ahb_hwdata          in   32     4.428 to 17.484
@@ -95,23 +96,23 @@ ahb_hburst          in   3      180.108 to 180.300
 The unread AHB inputs (hburst, hprot, hmastlock and htrans[0]), the constant ahb_hresp,
 and the scan_in and scan_out pins, whose chains are stitched only after the pins are
 placed, have no cell to pull them. They sit at the north-east corner and in the middle
-of the north edge. The scan output buffers that the next rebuild adds go in at stitching,
-after the pins are placed, so they should not move the pins. The top should still take
-the positions from the final LEF or DEF of the run that it integrates.
+of the north edge. The scan output buffers go in at stitching, after the pins are
+placed, so they did not move the pins. The top should still take the positions from the
+final LEF or DEF of the run that it integrates.
 
 Clocks
 ------
 
-core_clk enters on the west edge on M4 at mid-height (120.204 um in run clean-1), level
+core_clk enters on the west edge on M4 at mid-height (120.204 um in run clean-2), level
 with the central band that carries the datapath. fabric_clk enters on the north edge on
-M5 among the AHB pins (20.460 um from the west die edge in run clean-1). The two clocks
+M5 among the AHB pins (20.460 um from the west die edge in run clean-2). The two clocks
 are asynchronous, and every crossing inside the block is a handshake with held data or a
 synchronizer, so the top needs no timing between them.
 
 core_clk drives a tree of SLVT BUFx12 buffers to 12,362 registers and, through ten ICGx4
-clock gates, to the SRAM clock pins. fabric_clk drives 296 registers (run clean-1). The
-SRAMs clock 31.8 to 71.2 ps ahead of the register mean at SS and 21.3 to 49.1 ps ahead at
-FF (run clean-1), which eases their input hold.
+clock gates, to the SRAM clock pins. fabric_clk drives 296 registers (run clean-2). The
+SRAMs clock 35.4 to 43.0 ps ahead of the register mean at SS and 25.2 to 30.7 ps ahead at
+FF (run clean-2), which eases their input hold.
 
 Insertion delays are in ps from the clock pin, as min, mean and max over the sinks, with
 extracted parasitics and without derates. They are timed with the SDC's BUFx4 driving the
@@ -120,16 +121,16 @@ clock pin, as sign-off times them.
 ===============================  ======  ======================  ==========
 sinks                            corner  min, mean, max (ps)     run
 ===============================  ======  ======================  ==========
-core_clk, 12,362 registers       SS      235.7, 262.1, 289.7     clean-1
-core_clk, 12,362 registers       TT      178.8, 200.5, 226.6     clean-1
-core_clk, 12,362 registers       FF      147.8, 167.3, 193.5     clean-1
-core_clk, 953 port registers     SS      241.4, 266.0, 289.7     clean-1
-core_clk, 953 port registers     FF      155.9, 173.5, 193.5     clean-1
-core_clk, 10 SRAM clock pins     SS      190.9, 214.4, 230.3     clean-1
-core_clk, 10 SRAM clock pins     FF      118.3, 133.9, 146.1     clean-1
-fabric_clk, 296 registers        SS      91.1, 97.8, 109.3       clean-1
-fabric_clk, 296 registers        TT      68.9, 75.4, 86.4        clean-1
-fabric_clk, 296 registers        FF      56.7, 63.1, 74.2        clean-1
+core_clk, 12,362 registers       SS      232.3, 258.3, 282.7     clean-2
+core_clk, 12,362 registers       TT      178.4, 197.8, 221.3     clean-2
+core_clk, 12,362 registers       FF      147.5, 165.1, 188.6     clean-2
+core_clk, 953 port registers     SS      241.3, 262.3, 282.7     clean-2
+core_clk, 953 port registers     FF      155.7, 170.8, 188.6     clean-2
+core_clk, 10 SRAM clock pins     SS      215.3, 219.0, 222.9     clean-2
+core_clk, 10 SRAM clock pins     FF      134.4, 138.1, 139.9     clean-2
+fabric_clk, 296 registers        SS      91.3, 97.7, 108.3       clean-2
+fabric_clk, 296 registers        TT      69.1, 75.2, 85.5        clean-2
+fabric_clk, 296 registers        FF      56.7, 62.9, 73.3        clean-2
 ===============================  ======  ======================  ==========
 
 The Liberty models carry the clock-tree path from an ideal edge at the pin instead, which
@@ -139,16 +140,16 @@ latest sink of each model (rising edge).
 ==========  ====================  ====================  ====================  ==========
 clock       SS (ps)               TT (ps)               FF (ps)               run
 ==========  ====================  ====================  ====================  ==========
-core_clk    160.2 to 265.7        125.4 to 213.4        105.6 to 185.5        clean-1
-fabric_clk  78.3 to 101.3         60.4 to 81.5          50.8 to 71.1          clean-1
+core_clk    184.0 to 258.3        144.3 to 207.6        121.2 to 180.1        clean-2
+fabric_clk  78.4 to 100.2         60.5 to 80.4          50.8 to 70.1          clean-2
 ==========  ====================  ====================  ====================  ==========
 
 Comparing the latest core_clk register with the model's maximum, the BUFx4 at the pin
-adds about 24 ps at SS and 8 ps at FF (run clean-1). Every register must clock at 350 ps
+adds about 24 ps at SS and 8 ps at FF (run clean-2). Every register must clock at 350 ps
 or less at SS, counted with the BUFx4, and the port registers must lie within 62.5 ps of
-the register mean. In run clean-1 the clock skew across the block was 53.9 ps, the port
-registers lay 20.7 ps before to 27.6 ps after the mean at SS, and the worst clock slew was
-37.8 ps at TT against a limit of 60 ps.
+the register mean. In run clean-2 the clock skew across the block was 50.4 ps, the port
+registers lay 17.0 ps before to 24.4 ps after the mean at SS, and the worst clock slew was
+34.7 ps at TT against a limit of 60 ps.
 
 Port budgets
 ------------
@@ -175,30 +176,30 @@ core_rst_n                    none        0, bound 1250         none
 ============================  ==========  ====================  ====================
 
 The fetch unit and the gradient writer clock their port registers at 350 ps at SS, while
-ours clock at a mean of 266.0 ps and all our registers at a mean of 262.1 ps (run
-clean-1). The SDC therefore adds the neighbour offset, which is the neighbours' latency
+ours clock at a mean of 262.3 ps and all our registers at a mean of 258.3 ps (run
+clean-2). The SDC therefore adds the neighbour offset, which is the neighbours' latency
 minus our own mean register arrival, wherever it tightens a budget. That is the setup (-max) of every query, refill and gradient input and
 the hold (-min) of every query, refill and gradient output. The looser sides (input hold
 and output setup) stay as specified. The neighbours' latency is taken as 350 ps at SS,
 268 ps at TT and 224 ps at FF, which is 350 ps scaled by our own tree's TT to SS and FF to
-SS ratios of run signoff-1 (0.767 and 0.641). The SDC fixes these values. In run clean-1
-the same ratios are 0.765 and 0.638. A session that times several corners takes the
+SS ratios of run signoff-1 (0.767 and 0.641). The SDC fixes these values. In run clean-2
+the same ratios are 0.766 and 0.639. A session that times several corners takes the
 largest offset, and the offset is zero before the clock tree exists.
 
 ============  ==========================  ============================  ==========
 corner        mean register arrival (ps)  offset applied (ps)           run
 ============  ==========================  ============================  ==========
-SS            262.1                       87.9                          clean-1
-TT            200.5                       67.5                          clean-1
-FF            167.3                       56.7                          clean-1
+SS            258.3                       91.7                          clean-2
+TT            197.8                       70.2                          clean-2
+FF            165.1                       58.9                          clean-2
 ============  ==========================  ============================  ==========
 
 Sign-off times one corner a session, so it applied each corner's own offset. The written
-hand-off SDC ``6_final_func.sdc`` is timed at SS and carries 87.8884 ps (for example
-587.8884 ps on the query inputs, 537.8884 ps on the refill inputs, 712.8884 ps on
-grad_tready and -87.8884 ps on the query, refill and gradient outputs). These neighbour latencies are
-assumptions about the top. If the chip builds the neighbours' trees to other latencies,
-the SDC must change with them.
+hand-off SDC ``6_final_func.sdc`` of run clean-2 is timed at SS and carries 91.677 ps,
+written as 591.6772 ps on the query inputs, 541.6773 ps on the refill inputs, 716.6772 ps
+on grad_tready and -91.6773 ps on the query, refill and gradient outputs. These neighbour
+latencies are assumptions about the top. If the chip builds the neighbours' trees to other
+latencies, the SDC must change with them.
 
 ``scripts/clock_insertion.tcl`` times the ports once more against virtual neighbour
 clocks at 350 ps at SS and 224 ps at FF, on 1,564 port budgets. Its worst slacks are
@@ -207,12 +208,12 @@ below in ps.
 ===========  ======  ===========  ==========  ============  ===========  ==========
 ports        corner  input setup  input hold  output setup  output hold  run
 ===========  ======  ===========  ==========  ============  ===========  ==========
-query        SS      +207.5       +152.9      +617.5        +18.8        clean-1
-query        FF      +435.3       +75.9       +660.9        +3.6         clean-1
-refill       SS      +386.2       +156.6      +654.4        +31.1        clean-1
-refill       FF      +559.0       +80.6       +706.9        +7.1         clean-1
-gradient     SS      +88.9        +157.2      +397.9        +51.8        clean-1
-gradient     FF      +312.4       +84.0       +502.1        +7.8         clean-1
+query        SS      +200.6       +160.4      +621.0        +15.7        clean-2
+query        FF      +430.2       +80.7       +663.5        +1.5         clean-2
+refill       SS      +382.9       +160.2      +657.9        +28.0        clean-2
+refill       FF      +558.4       +81.5       +709.2        +5.2         clean-2
+gradient     SS      +90.7        +157.0      +392.1        +51.5        clean-2
+gradient     FF      +311.9       +84.2       +499.9        +7.6         clean-2
 ===========  ======  ===========  ==========  ============  ===========  ==========
 
 The worst output hold at both corners is query_tready, and the worst input setup is
@@ -225,17 +226,17 @@ is asynchronous. Its path inside the block is bounded to 1250 ps and has no hold
 and the same holds for every path between the two clocks.
 
 Sign-off timed both modes at SS, TT and FF with the neighbour offset in place. The block
-met setup and hold everywhere (run clean-1).
+met setup and hold everywhere (run clean-2).
 
 ==============================  ===========  ===========  ===========  ==========
 worst slack (ps)                SS           TT           FF           run
 ==============================  ===========  ===========  ===========  ==========
-setup, function                 +50.1        +222.2       +300.2       clean-1
-hold, function and shift        +16.7        +12.6        +3.1         clean-1
-output hold, function           +37.4        +22.8        +15.8        clean-1
-output setup, function          +328.7       +409.3       +457.6       clean-1
-setup, shift                    +559.7       +759.8       +872.9       clean-1
-core_rst_n recovery             +870.9       +964.5       +1011.7      clean-1
+setup, function                 +47.7        +221.0       +300.3       clean-2
+hold, function and shift        +21.6        +14.1        +4.4         clean-2
+output hold, function           +33.2        +21.9        +13.0        clean-2
+output setup, function          +318.0       +404.2       +452.6       clean-2
+setup, shift                    +564.5       +763.0       +875.7       clean-2
+core_rst_n recovery             +874.8       +965.8       +1014.8      clean-2
 ==============================  ===========  ===========  ===========  ==========
 
 Port cells
@@ -246,54 +247,55 @@ modes, and every output drives 5 fF. The sign-off limits (``signoff/sse_engine.l
 fix the same driver and load for every port, with a slew limit of 320 ps at SS. The top's
 driver at each input should be no weaker than a BUFx4 and each output's load, wire
 included, no more than 5 fF, or the copy's port timing must be run again with the real
-figures. In run clean-1 no pin exceeded the slew limit (worst 272.6 ps at FF, 261.3 ps at
+figures. In run clean-2 no pin exceeded the slew limit (worst 296.8 ps at FF, 282.3 ps at
 SS). The models give the capacitance that the top's driver sees at each input, wire
-included. It is at most 15.9 fF on the signal inputs (query_tvalid) and 15.7 fF on
-core_clk (``sse_engine_ss.lib``, run clean-1).
+included. It is at most 16.2 fF on the signal inputs (query_tvalid) and 15.6 fF on
+core_clk (``sse_engine_ss.lib``, run clean-2).
 
-Every switching port gets a BUFx4 beside its pin before global placement
-(``flow/port_buffers.tcl``), so it is placed and timed through every later stage. Run
-clean-1 placed 869 of them. The cells that the pins meet in that run are listed below.
+Every switching port other than the clocks and the scan data ports gets a BUFx4 beside
+its pin before global placement (``flow/port_buffers.tcl``), so it is placed and timed
+through every later stage. Each scan_out pin gets its BUFx4 when its chain is stitched
+(``flow/scan_stitch.tcl`` with ``flow/port_buffers.tcl``). Run clean-2 placed 869 port
+buffers before global placement and 8 at stitching. The cells that the pins meet in that
+run are listed below.
 
 =====================================  =====  ===============================================
-ports                                  count  first cell inside the pin (run clean-1)
+ports                                  count  first cell inside the pin (run clean-2)
 =====================================  =====  ===============================================
-inputs with hold delay                 697    HB4xp67 delay cell, then the port's BUFx4
-                                              (all query_tdata, query_tuser and
-                                              refill_tdata bits, 12 refill_tuser bits, 4
-                                              ahb_haddr bits and fabric_rst_n)
+inputs with hold delay                 697    HB4xp67 delay cell (two on query_tdata[51]),
+                                              then the port's BUFx4 (all query_tdata,
+                                              query_tuser and refill_tdata bits, 12
+                                              refill_tuser bits, 4 ahb_haddr bits and
+                                              fabric_rst_n)
 other switching inputs                 53     the port's BUFx4
 scan_en                                1      its port buffer, resized to BUFx16f
 scan_in                                8      a BUFx16f wire buffer
 core_clk, fabric_clk                   2      the root BUFx12 of the clock tree
 unread inputs                          10     none (hburst, hprot, hmastlock, htrans[0],
                                               refill_tuser[11])
-outputs                                118    driven by the port's BUFx4
-scan_out[0] to scan_out[6]             7      driven by a BUFx16f wire buffer
-scan_out[7]                            1      driven by the last flop of chain 7
+outputs other than scan_out            118    driven by the port's BUFx4
+scan_out                               8      driven by the BUFx4 added at stitching
 =====================================  =====  ===============================================
 
-scan_out[7] is the one port that meets logic in run clean-1. The last flop of the fabric
-chain (u_ahb_regs.write_word[9]) drives the pin and also two gates, and sign-off failed
-on it for that reason. The flow now adds a BUFx4 beside each scan_out pin when its chain
-is stitched (``flow/scan_stitch.tcl`` with ``flow/port_buffers.tcl``), so in the next
-rebuild all eight scan outputs are buffered.
+No port meets logic in run clean-2. In run clean-1 the last flop of chain 7 drove
+scan_out[7] directly, which failed sign-off and led to the scan output buffers.
 
-Hold repair uses the platform's HB delay cells. In run clean-1 it left 1,754 hold buffers,
-all HB4xp67, against 7,899 in run route-2. The largest class is on the port paths,
-because the input budget's -min 0 leaves the query and refill inputs short of hold at FF.
+Hold repair uses the platform's HB delay cells. In run clean-2 it left 1,841 hold
+buffers, all HB4xp67, against 1,754 in run clean-1 and 7,899 in run route-2. The largest
+class is on the port paths, because the input budget's -min 0 leaves the query and refill
+inputs short of hold at FF.
 
 ====================  =======  ======  =========  ==========
 class                 buffers  share   endpoints  area (um2)
 ====================  =======  ======  =========  ==========
-port paths            777      44.3%   778        79.30
-scan shift (SI)       542      30.9%   541        55.32
-other D pins          379      21.6%   424        38.68
-SRAM inputs           56       3.2%    56         5.72
-total                 1,754    100%    1,799      179.01
+port paths            778      42.3%   778        79.40
+scan shift (SI)       552      30.0%   551        56.34
+other D pins          462      25.1%   495        47.15
+SRAM inputs           49       2.7%    49         5.00
+total                 1,841    100%    1,873      187.89
 ====================  =======  ======  =========  ==========
 
-These are the figures of run clean-1 (``scripts/hold_buffers.tcl``). No hold buffer sits
+These are the figures of run clean-2 (``scripts/hold_buffers.tcl``). No hold buffer sits
 on a clock crossing or the reset release.
 
 Resets
@@ -330,7 +332,7 @@ without a clock, so the neighbours see no transfer during a core reset. Either r
 also be applied alone, with the effects given in the interface specification, Resets.
 core_rst_n reaches asynchronous set and reset pins, so the top must drive it without
 glitches. A gate-level simulation of the final netlist found no unknown value on the
-handshake and AHB outputs during reset or after release (run clean-1).
+handshake and AHB outputs during reset or after release (run clean-2).
 
 Scan
 ----
@@ -340,20 +342,20 @@ core_clk and chain 7 on fabric_clk, and no chain mixes clocks. Shift is timed at
 (10 ns) on both clocks, with the scan port budgets given above.
 
 =======  ==========  ===============================  ===========================
-chain    clock       scan flops (run clean-1)         end to end (run clean-1)
+chain    clock       scan flops (run clean-2)         end to end (run clean-2)
 =======  ==========  ===============================  ===========================
 0 to 5   core_clk    1,766 each                       not inverted
 6        core_clk    1,761                            inverted
 7        fabric_clk  263                              inverted
 =======  ==========  ===============================  ===========================
 
-Of the block's 12,658 flops, 12,620 are on chains (run clean-1). The 38 flops with an
+Of the block's 12,658 flops, 12,620 are on chains (run clean-2). The 38 flops with an
 asynchronous set or reset are not on a chain. They are the 32 ahb_hrdata flops, the AHB
 write flag, the two immediate flops of the core reset synchronizer and the query_tready,
 refill_tready and grad_tvalid flops. The kit's scan flop has only an inverting output, so
 the chains invert between stages and a chain with an odd number of flops inverts end to
 end. A gate-level shift of a random pattern and of a four-state step passed on all eight
-chains (run clean-1). The RTL ties scan_out low, so the chains exist only in the layout
+chains (run clean-2). The RTL ties scan_out low, so the chains exist only in the layout
 netlist.
 
 scan_en is high for the whole shift and low in function, and neither mode times it as a
@@ -391,7 +393,7 @@ die's south-west corner, with 16 um pads, in a checkerboard with VDD on the corn
 four columns at x = 25, 75, 125 and 175 um and five rows at y = 25 to 225 um. The pair
 pitch of 10 um divides the bump pitch, and the straps are phased so that two straps of
 each rail lie under every pad, in both directions. The stage stops if any bump lacks a
-strap of its own rail. In run clean-1 every one of the 20 bumps had two straps of its
+strap of its own rail. In run clean-2 every one of the 20 bumps had two straps of its
 rail, and the LEF carries 18 M9 and 23 M8 straps of each rail.
 
 The drop figures below hold only for this bump array. Copies placed on a pitch that is a
@@ -408,32 +410,32 @@ buffer. The limit is 3% of 0.70 V (21 mV) on each rail.
 ======  ===============  ===============  ===================  ==============================
 rail    drop             share of the 3%  left for the top     worst place (um)
 ======  ===============  ===============  ===================  ==============================
-VDD     9.21 mV, 1.32%   43.9%            11.8 mV, 1.68%       a core_clk tree buffer,
+VDD     9.27 mV, 1.32%   44.1%            11.7 mV, 1.68%       a core_clk tree buffer,
                                                                clkbuf_6_3__f_core_clk_regs
                                                                (47.25, 86.13)
-VSS     8.73 mV, 1.25%   41.6%            12.3 mV, 1.75%       the same buffer (47.25, 85.86)
+VSS     8.78 mV, 1.25%   41.8%            12.2 mV, 1.75%       the same buffer (47.25, 85.86)
 ======  ===============  ===============  ===================  ==============================
 
-These are the figures of run clean-1. The 3% counts from ideal sources at the pads, so
+These are the figures of run clean-2. The 3% counts from ideal sources at the pads, so
 whatever the bumps, the package and the chip's own distribution lose comes on top of the
 block's drop. If the chip holds each copy to 3% in all, the top's share is what the
-column "left for the top" gives, which is 56.1% of the budget on VDD and 58.4% on VSS.
+column "left for the top" gives, which is 55.9% of the budget on VDD and 58.2% on VSS.
 
 On the workload run the block takes 54.6 mW at TT, of which 24.1 mW is in the SRAMs,
-10.5 mW in the clock network and 1.5 mW leakage (run clean-1). The SRAM figure includes
+10.5 mW in the clock network and 1.5 mW leakage (run clean-2). The SRAM figure includes
 the fixed allowances above (18.8 mW in all). The 32 copies take about 1.75 W on the same
-workload (32 times the figure of run clean-1).
+workload (32 times the figure of run clean-2).
 
 Keep-outs and layers
 --------------------
 
 Signals are routed on M2 to M7 and reach the cells' M1 pins through vias only. Run
-clean-1 has no signal wire on M1, M8 or M9. M8 and M9 carry only VDD and VSS. The abstract
+clean-2 has no signal wire on M1, M8 or M9. M8 and M9 carry only VDD and VSS. The abstract
 LEF obstructs M1 to M9 and the implant layers over the whole block, so the top places no
 cell inside the outline and routes no wire over it, its own power grid included. Power
 reaches a copy only through the bumps on its M9 straps. Pins are reached from outside the
 outline, on M4 from the west and east and on M5 from the north. Note that the abstract's
-obstruction starts 0.139 um above the south die edge (run clean-1), and the top should
+obstruction starts 0.139 um above the south die edge (run clean-2), and the top should
 treat that strip as blocked as well. The halos around the SRAMs (2 um beside and 2.16 um
 above and below each macro) lie inside the core and do not concern the top.
 
@@ -447,7 +449,7 @@ the following figures are estimates.
 * SRAM timing at SS and FF. The typical arcs are used at both corners under a 10% derate
   each way, twice that of the standard cells. The read path is 218 ps typical and 240 ps
   derated.
-* The SRAMs' share of the power (24.1 mW of 54.6 mW, run clean-1) and therefore the
+* The SRAMs' share of the power (24.1 mW of 54.6 mW, run clean-2) and therefore the
   total. Of the 24.1 mW, 18.8 mW is the fixed allowance and the rest comes from the
   typical Liberty.
 * The IR drop, which adds the same allowances to the workload's power.
@@ -469,29 +471,29 @@ view            file                        written by                          
 ==============  ==========================  ==================================  ==================================
 layout          6_final.gds                 ``make gds``, the stock stream-out  DRC on 92 of the die's 456
                                             with the fakeram cells empty        windows and LVS by traced metal
-                                                                                (run clean-1)
+                                                                                (run clean-2)
 abstract        sse_engine.lef              ``flow/views.tcl``                  size, pins, edges, supplies and
                                             (write_abstract_lef)                obstructions against the DEF
-                                                                                (views check, run clean-1)
+                                                                                (views check, run clean-2)
 netlist         6_final.v                   ``make finish``                     equivalence with the synthesized
                                                                                 netlist and with the RTL, and gate
                                                                                 simulation of all ten testbench
-                                                                                runs (run clean-1), ports against
-                                                                                the DEF (views check, run clean-1)
+                                                                                runs (run clean-2), ports against
+                                                                                the DEF (views check, run clean-2)
 SDC, func       6_final_func.sdc            ``flow/views.tcl`` (write_sdc at    sign-off of its source,
                                             SS from ``constraints/func.sdc``)   ``constraints/func.sdc``
 SDC, shift      6_final_shift.sdc           ``flow/views.tcl`` (write_sdc at    sign-off of its source,
                                             SS from ``constraints/shift.sdc``)  ``constraints/shift.sdc``
 parasitics      6_final.spef                ``make finish``, the platform's     every net annotated at every
-                                            extraction rules                    corner (run clean-1)
+                                            extraction rules                    corner (run clean-2)
 Liberty         sse_engine_ss.lib,          ``flow/views.tcl``                  interface arcs against the block
                 sse_engine_tt.lib,          (write_timing_model), one corner    at each corner (views check, run
-                sse_engine_ff.lib           a session                           clean-1)
+                sse_engine_ff.lib           a session                           clean-2)
 ==============  ==========================  ==================================  ==================================
 
 The equivalence checks compare the netlists with scan_en low, so they leave out the eight
 scan outputs. The comparison with the RTL rests on random simulation for 202 of its
-39,762 compare points (run clean-1).
+39,762 compare points (run clean-2).
 
 Each hand-off SDC is the mode's SDC as sign-off reads it, written out with the reference
 register that it chose and the neighbour offset at SS, so it stands alone. It keeps the
@@ -503,7 +505,7 @@ load, so the top applies its own. They list VDD and VSS as plain input pins.
 Margins for the models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views check of run clean-1 found the abstract, the DEF and the netlist consistent
+The views check of run clean-2 found the abstract, the DEF and the netlist consistent
 (899 pins in the LEF and the DEF, 897 signal ports in the netlist and each model). Without
 derates on either side the models agree with the block within 0.3 ps on every arc but the
 minimum clock-to-output. The check reported 18 misses from two limits of
@@ -518,17 +520,17 @@ another way.
 
 The maximum clock-to-output needs no margin, because it is a cell delay that the top's
 own 5% derate scales like any other. It matched the block within 0.3 ps on grad_tdata[0]
-and ahb_hrdata[0] at every corner (run clean-1).
+and ahb_hrdata[0] at every corner (run clean-2).
 
 =========================================  ===============================  ===================
 check at the top                           gap found (ps), SS, TT, FF       margin to add (ps),
-                                           (run clean-1)                    SS, TT, FF
+                                           (run clean-2)                    SS, TT, FF
 =========================================  ===============================  ===================
-setup and hold at core_clk inputs          20.5 to 27.3, 15.2 to 20.1,      28, 21, 17
-                                           12.6 to 16.2
-setup at AHB inputs                        9.8, 7.1, 5.8                    10, 8, 6
-hold at the receiver of a core_clk output  17.3 to 18.2, 11.8 to 12.4,      19, 13, 10
-                                           8.9 to 9.3
+setup and hold at core_clk inputs          19.7 to 27.2, 14.7 to 20.1,      28, 21, 17
+                                           12.2 to 16.2
+setup at AHB inputs                        9.9, 7.1, 5.8                    10, 8, 6
+hold at the receiver of a core_clk output  17.3 to 18.2, 11.7 to 12.3,      19, 13, 10
+                                           8.8 to 9.3
 =========================================  ===============================  ===================
 
 Each gap was measured on one bit of its group (query_tdata[0] setup and hold and
@@ -537,26 +539,24 @@ row is with derates on both sides and the higher one without. The margins are th
 gap of each row rounded up to the next picosecond. For a port with a longer internal path
 the top should take 5% of that path plus our insertion delay where it is larger. The hold
 at the AHB inputs and the minimum clock-to-output of the AHB outputs were not measured in
-clean-1, and the same causes apply to them.
+run clean-2, and the same causes apply to them.
 
 Open items
 ----------
 
-* scan_out[7] met logic with no buffer in run clean-1, which failed sign-off. The flow
-  now buffers all eight scan outputs at stitching, and that has not been through a full
-  run yet.
 * The models need the margins above until they carry the OCV derate and separate early
-  tables (18 misses in the views check of run clean-1).
-* The hand-off SDC holds the SS offset (87.9 ps in run clean-1). A top that times TT or
-  FF from it gets a tighter budget than sign-off used at those corners (67.5 ps and
-  56.7 ps).
+  tables (18 misses in the views check of run clean-2).
+* The hand-off SDC holds the SS offset (91.7 ps in run clean-2). A top that times TT or
+  FF from it gets a tighter budget than sign-off used at those corners (70.2 ps and
+  58.9 ps).
 * The neighbour latencies at TT and FF rest on the tree ratios of run signoff-1, which
-  differ from those of run clean-1 by 0.003 at most.
-* The pin positions move with the placement until the final run. Freezing them, for
-  example from the final DEF, would let the chip plan its channels once.
+  differ from those of run clean-2 by 0.002 at most.
+* The pin placer still chooses the pin positions from each run's placement. Freezing
+  them, for example from the DEF of run clean-2, would let the chip plan its channels
+  once.
 * The IR drop holds only for the bump array assumed here. A copy on another bump phase
   or orientation needs its own analysis.
 * The fakeram views stand in for the real SRAMs, so the GDS is not complete and the
   figures listed under What rests on the SRAM views remain estimates. They rest on
   typical-only views.
-* DRC ran on 92 of the die's 456 windows (run clean-1).
+* DRC ran on 92 of the die's 456 windows (run clean-2).
