@@ -47,12 +47,13 @@ DR-8   With one broadcast query vector, 129 rows   serious   Each row carries it
        out of reach.                                         one slot can hold the last row of   peak_cycles_per_query)
                                                              one query and the positive of the
                                                              next.
-DR-9   Static IR drop above 3% with SRAM clocks    serious   SRAM clocks gated by access, bump   run signoff-1 (ir and power):
-       running every cycle and one source point              sources as the points where M9      VDD 4.07% at 54.8 mW, open;
-       a bump.                                               straps cross each pad, power        3 VDD bumps miss the M9 straps
-                                                             reported from placement on.
-DR-10  Insertion delay over 350 ps with the clock  serious   core_clk enters on the west edge    make own on route-2: 295.5 ps
-       entering on the north edge.                           at the central band, clock wires    at most at SS, 199.8 ps at FF
+DR-9   Static IR drop above 3% with SRAM clocks    serious   SRAM clocks gated by access, bump   run clean-2 (ir and power):
+       running every cycle and one source point              sources as the points where M9      VDD 1.32%, VSS 1.25% at
+       a bump.                                               straps cross each pad, power        54.6 mW, with the M8 and M9
+                                                             reported from placement on, top     straps under every bump
+                                                             straps placed from the bumps.
+DR-10  Insertion delay over 350 ps with the clock  serious   core_clk enters on the west edge    make own on clean-2: 282.7 ps
+       entering on the north edge.                           at the central band, clock wires    at most at SS, 188.6 ps at FF
                                                              on M5 and above, SRAM clocks on     (SLVT tree buffers)
                                                              the register tree.
 DR-11  A registered grad_tready repeats a beat or  serious   grad_tready enables the output      run backpressure (random

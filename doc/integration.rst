@@ -126,6 +126,12 @@ core_clk, 12,362 registers       TT      178.4, 197.8, 221.3     clean-2
 core_clk, 12,362 registers       FF      147.5, 165.1, 188.6     clean-2
 core_clk, 953 port registers     SS      241.3, 262.3, 282.7     clean-2
 core_clk, 953 port registers     FF      155.7, 170.8, 188.6     clean-2
+core_clk, 563 query registers    SS      252.8, 264.5, 281.7     clean-2
+core_clk, 563 query registers    FF      161.4, 171.2, 187.8     clean-2
+core_clk, 145 refill registers   SS      252.7, 276.9, 282.7     clean-2
+core_clk, 145 refill registers   FF      161.3, 184.1, 188.6     clean-2
+core_clk, 247 grad registers     SS      241.3, 248.4, 258.0     clean-2
+core_clk, 247 grad registers     FF      155.7, 161.9, 167.4     clean-2
 core_clk, 10 SRAM clock pins     SS      215.3, 219.0, 222.9     clean-2
 core_clk, 10 SRAM clock pins     FF      134.4, 138.1, 139.9     clean-2
 fabric_clk, 296 registers        SS      91.3, 97.7, 108.3       clean-2
@@ -144,7 +150,8 @@ core_clk    184.0 to 258.3        144.3 to 207.6        121.2 to 180.1        cl
 fabric_clk  78.4 to 100.2         60.5 to 80.4          50.8 to 70.1          clean-2
 ==========  ====================  ====================  ====================  ==========
 
-Comparing the latest core_clk register with the model's maximum, the BUFx4 at the pin
+The registers on the paths of each interface are counted separately, so the two that
+serve two interfaces count in both. Comparing the latest core_clk register with the model's maximum, the BUFx4 at the pin
 adds about 24 ps at SS and 8 ps at FF (run clean-2). Every register must clock at 350 ps
 or less at SS, counted with the BUFx4, and the port registers must lie within 62.5 ps of
 the register mean. In run clean-2 the clock skew across the block was 50.4 ps, the port

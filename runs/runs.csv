@@ -26,3 +26,7 @@ clean-1,global_route (clean checkout; same as dev-1),12.9,0.0,10.0,0,not routed,
 clean-1,detail_route,,,,0,0,,,
 clean-1,eco (one corner a session; nothing to repair),50.1,,3.1,,,,,
 clean-1,signoff (func and shift at SS TT FF; FAIL on electrical: scan_out[7]),50.1,0.0,3.1,0,0,11449.1,59.17,80329
+clean-2,global_route (clean checkout 4b04499; scan outputs buffered at stitching),8.8,0.0,10.0,0,not routed,11665.9,59.2,80443
+clean-2,detail_route,,,,0,0,,,
+clean-2,eco (one corner a session; nothing to repair),47.7,,4.4,,,,,
+clean-2,signoff (func and shift at SS TT FF; SIGNOFF PASS),47.7,0.0,4.4,0,0,11461.1,59.20,80443

@@ -52,11 +52,14 @@ proc group_ports {group direction} {
 }
 
 # clock pins of the registers that the core_clk port paths end at or start from
-proc port_register_pins {arrivals} {
+proc port_register_pins {arrivals {groups ""}} {
     global port_groups
+    if {$groups eq ""} {
+        set groups $port_groups
+    }
     set inputs {}
     set outputs {}
-    foreach group $port_groups {
+    foreach group $groups {
         lappend inputs {*}[group_ports $group input]
         lappend outputs {*}[group_ports $group output]
     }
@@ -183,6 +186,15 @@ run_checks "clock insertion $corner" {
     set text [format "core_clk %s: %d port registers, mean %.1f ps, %.1f to %.1f ps" \
         $corner $port_count $port_mean $port_low $port_high]
     note $text
+    foreach group $port_groups {
+        set group_times [lmap pin [port_register_pins $arrivals $group] {dict get $arrivals $pin}]
+        if {![llength $group_times]} {
+            error "no $group port register found"
+        }
+        lassign [spread $group_times] group_count group_low group_mean group_high
+        note [format "core_clk %s: %d %s port registers, min %.1f, mean %.1f, max %.1f ps" \
+            $corner $group_count $group $group_low $group_mean $group_high]
+    }
 
     # The spread of the port registers around the mean is judged by the clocks check of signoff,
     # so it is only printed here.
