@@ -30,3 +30,4 @@ clean-2,global_route (clean checkout 4b04499; scan outputs buffered at stitching
 clean-2,detail_route,,,,0,0,,,
 clean-2,eco (one corner a session; nothing to repair),47.7,,4.4,,,,,
 clean-2,signoff (func and shift at SS TT FF; SIGNOFF PASS),47.7,0.0,4.4,0,0,11461.1,59.20,80443
+clean-2,release (signoff run --release; SIGNOFF PASS, figures equal to clean-2),47.7,0.0,4.4,0,0,11461.1,59.20,80443

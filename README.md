@@ -6,18 +6,22 @@ and alias sampler, gathers their BF16 embedding rows from eight row banks, takes
 products against the query, reduces the corrected logits to a log-sum-exp, and streams a
 BF16 gradient for every item, the positive's gradient, and the query's LSE and loss. The
 block `sse_engine` is one flat ASAP7 level with ten SRAM macros, built for 800 MHz at SS
-(0.63 V, 100 C). The design is not signed off. The closure rebuild (run clean-1, `make signoff` from a clean
-checkout) passed every sign-off check but one: SIGNOFF FAIL on electrical, because
-scan_out[7] shares its net with two gates and has no buffer. That item now stands in
-signoff/pending, and release 1.0 is not declared.
+(0.63 V, 100 C).
 
-![Floorplan of sse_engine: SRAMs named, cells coloured by top-level unit, pins by interface (run route-2, drawn by flow/image.py)](runs/floorplan.png)
+Release 1.0 is built from commit 4b04499, and the design is signed off. `make signoff`
+from a clean checkout of that commit (run clean-2) gave SIGNOFF PASS, and the release run
+`signoff run signoff/sse_engine.toml --release` on the same build gave SIGNOFF PASS with 29
+checks passed (lock and record included) and frozen, antenna, rebuilt, levels and faults
+not applicable. Its figures equal those of clean-2, which are in runs/signoff.csv. Only
+SIGNOFF PASS is signed off, and the installed `signoff` command is the tool that gives it.
+
+![Floorplan of sse_engine: SRAMs named, cells coloured by top-level unit, pins by interface (run clean-2, drawn by flow/image.py)](runs/floorplan.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (arithmetic, pipeline, clocks,
 floorplan, verification plan) and [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers, resets, concurrent requests). The review table is
 [doc/design_review.rst](doc/design_review.rst), and the notes for the chip team are in
-[doc/integration.rst](doc/integration.rst). The routed wiring of route-2 is in runs/routed.png.
+[doc/integration.rst](doc/integration.rst). The routed wiring of clean-2 is in runs/routed.png.
 
 The RTL is frozen at commit bfc9378. The core outline is fixed at 180.252 x 234.360 um
 (42,243.9 um2), the die at 182.412 x 236.520 um (43,144.1 um2); later RTL changes need a
@@ -25,63 +29,58 @@ reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-The figures come from three sources. The first is the closure rebuild, run clean-1:
-`make signoff` from a clean checkout of commit d15552c, with build/ empty, resumed at the
-ECO stage from commits 1a4ac58 and 1bb8dac, which changed no earlier stage. The others are
-the first full pass (runs route-2 and signoff-1, runs/10_first_full_pass.rst) and the
-trials of runs/11_closure.rst. Figures that rest on the typical-only fakeram Liberty are
-estimates. The sign-off run of clean-1 (26 checks passed, electrical failed) took 37
-minutes with 8 cores.
+Every figure comes from run clean-2 (runs/12_release.rst): `make signoff RECORD=--record`
+from a clean checkout of commit 4b04499 with build/ empty, which rebuilt the design from
+synthesis to GDS, ECO included, and ran the own scripts and the whole sign-off. Figures
+that rest on the typical-only fakeram Liberty are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1250 ps at SS | setup WNS func +50.1 ps SS, +222.2 ps TT, +300.2 ps FF; shift +559.7 ps SS; TNS 0 | clean-1 sign-off |
-| hold | met at SS and FF, 10 ps uncertainty | +16.7 ps SS, +12.6 ps TT, +3.1 ps FF, both modes; TNS 0 | clean-1 sign-off |
-| merge loop | closes with no exception | setup +185.7 ps at SS, +640.9 ps at FF; hold +93.9 ps at SS, +40.0 ps at FF | clean-1, `make own` |
-| core clock insertion delay | 350 ps or less at SS | 235.7 to 289.7 ps at SS (mean 262.1), 147.8 to 193.5 ps at FF (mean 167.3) | clean-1, `make own` |
-| port registers near the mean | 5% of the period | 953 port registers, mean 266.0 ps at SS (-20.7 to +27.6 ps off the mean), 173.5 ps at FF (-11.4 to +26.1) | clean-1, `make own` |
-| ports against the neighbours (R2-3) | setup and hold against 350 ps (SS) and 224 ps (FF) | all met; worst setup +88.9 ps (grad_tready, SS), worst hold +3.6 ps (query_tready, FF) | clean-1, `make own` |
-| slew and port buffers | Liberty and SDC limits, a buffer at each port | slew and capacitance met; 1 port without a buffer (scan_out[7]): missed | clean-1 sign-off |
-| static IR drop | 3% per rail | VDD 1.32% (9.2 mV), VSS 1.25% (8.7 mV) | clean-1 sign-off |
-| hold buffers | reported by class | 1,754 (route-2: 7,899): ports 777, scan 542, other 379, SRAM 56; 179.0 um2 | clean-1, `make own` |
-| power | reported | 54.6 mW on the workload run (SRAMs 24.1, clock 10.5, leakage 1.5) | clean-1 sign-off |
-| utilization | 54% at floorplan | 54.0% at floorplan, 59.17% routed (11,449.1 um2 of cells) | clean-1 sign-off |
-| outline | height 1.3 times width, die at most 43,144.1 um2 | 180.252 x 234.360 um core (1.300), die 43,144.09 um2 | clean-1 |
-| size | about 50,000 placed cells | 80,329 cells (GATHER_STREAMS = 1) | clean-1 |
-| SLVT share | 32% or less | 12.5% of cells (9.9% of area) | clean-1, `make own` |
-| routing, DRC, LVS | clean | 0 router violations, 486,141 um of wire, 776,857 vias; DRC, LVS, routing checks pass | clean-1 sign-off |
-| scan | 8 chains, no mixed clocks | 7 core chains (1,761 to 1,766 flops), 1 fabric chain (263), ordered by clock leaf | clean-1 |
-| cycles a query, random draws | 600 or less at one stream | 514.4 | bench, workload run |
-| cycles a query, no conflicts | 520 or less at one stream | 514.4 | bench, workload run |
-| results | bit-exact against the model | 10 of 10 runs on the RTL and both netlists; equivalence proved | clean-1 sign-off |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor changes no output (see below) | clean-1 sign-off |
-| coverage | 90% of lines and branches | 100% of lines and branches, with listed exclusions | clean-1 sign-off |
+| core clock | 1250 ps at SS | setup WNS func +47.7 ps SS, +221.0 ps TT, +300.3 ps FF; shift +564.5 ps SS, +763.0 ps TT, +875.7 ps FF; TNS 0 | sign-off |
+| hold | met at SS and FF, 10 ps uncertainty | +21.6 ps SS, +14.1 ps TT, +4.4 ps FF, both modes; TNS 0 | sign-off |
+| merge loop | closes with no exception | setup +183.4 ps at SS, +640.3 ps at FF; hold +94.0 ps at SS, +39.9 ps at FF | `make own` |
+| core clock insertion delay | 350 ps or less at SS | 232.3 to 282.7 ps at SS (mean 258.3), 147.5 to 188.6 ps at FF (mean 165.1) | `make own` |
+| port registers near the mean | 5% of the period | 953 port registers, mean 262.3 ps at SS (-17.0 to +24.4 ps off the mean), 170.8 ps at FF (-9.4 to +23.5); by interface at SS, query 264.5, refill 276.9, gradient 248.4 (FF 171.2, 184.1, 161.9); port skew 24.4 ps | `make own`, sign-off |
+| ports against the neighbours (R2-3) | setup and hold against 350 ps (SS) and 224 ps (FF) | all met; worst setup +90.7 ps (grad_tready, SS), worst hold +15.7 ps at SS and +1.5 ps at FF (query_tready) | `make own` |
+| slew and port buffers | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance pins over (worst 296.8 ps at FF against 320); 0 ports without a buffer | sign-off |
+| static IR drop | 3% per rail | VDD 1.32% (9.27 mV), VSS 1.25% (8.78 mV) | sign-off |
+| hold buffers | reported by class | 1,841 (route-2: 7,899): ports 778, scan 552, other 462, SRAM 49; 187.9 um2 | `make own` |
+| power | reported | 54.6 mW on the workload run (SRAMs 24.1, clock 10.5, leakage 1.5) | sign-off |
+| utilization | 54% at floorplan | 54.0% at floorplan, 59.20% routed (11,461.1 um2 of cells) | sign-off |
+| outline | height 1.3 times width, die at most 43,144.1 um2 | 180.252 x 234.360 um core (1.300), die 43,144.09 um2 | sign-off |
+| size | about 50,000 placed cells | 80,443 cells (GATHER_STREAMS = 1) | sign-off |
+| SLVT share | 32% or less | 12.4% of cells (9.9% of area) | `make own` |
+| routing, DRC, LVS | clean | 0 router violations, 486,301 um of wire, 777,680 vias; DRC, LVS, routing checks pass | sign-off |
+| clock tree | skew and slew within sign-off's limits | skew 50.4 ps, clock slew 34.7 ps at TT (limit 60) | sign-off |
+| scan | 8 chains, no mixed clocks | 7 core chains (1,761 to 1,766 flops), 1 fabric chain (263), ordered by clock leaf; all eight shift in gate-level simulation | `make own` |
+| cycles a query, random draws | 600 or less at one stream | 514.4 | sign-off bench, workload run |
+| cycles a query, no conflicts | 520 or less at one stream | 514.4 | sign-off bench, workload run |
+| results | bit-exact against the model | 10 of 10 runs on the RTL and both netlists; equivalence proved | sign-off |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor changes no output (see below) | sign-off |
+| coverage | 90% of lines and branches | 100% of lines and branches, with listed exclusions | sign-off |
 
 The one surviving mutant holds a bit of the leading-zero count in the last FP32 adder of
 the dot stream at 1. It changes the count only for an adder sum of 2 or 3, which no pair of
 operands gives, so no test can catch it; the proof of this was not completed by the tool.
 
-What is open:
+Nothing stands in signoff/pending. All own scripts pass on the final database, and `make
+own-bad` catches all seven of its broken inputs. What is still weak or unmet outside
+sign-off:
 
-- scan_out[7] needs a buffer (signoff/pending). The flow buffers every switching port but the
-  scan ports, which meet a flop; this one's flop also drives two gates. The release run
-  waits for that fix.
-- The Liberty models carry no OCV derate in their setup and hold, and one table per arc,
-  so the early clock-to-output is late-valued (scripts/check_views.tcl, on the route-2
-  views: up to 25.9 ps optimistic setup at SS and 10.1 ps optimistic hold). `make
-  views-check` therefore fails; doc/integration.rst gives the margins the top must add.
+- `make views-check` fails with 18 misses. The Liberty models carry no OCV derate in their
+  setup and hold, and their early clock-to-output is late-valued (up to 18.2 ps at SS
+  without derates). doc/integration.rst gives the margins that the top must add.
+- The neighbour-clock hold of query_tready at FF is +1.5 ps, the block's smallest margin.
+- Four outputs (query_tready, refill_tready, grad_tvalid, grad_tlast) have internal gates
+  on the port side of their BUFx4, because the RTL reads them back. Sign-off's port check
+  passes them, but those gates see the top's load.
 - Probes of the RTL against doc/interface.rst found behaviour that the frozen RTL keeps:
   refill has unbounded priority over queries, a late-resolving synchronizer on the error
   acknowledge could merge one event into a cleared level, and a fabric reset during a
   configuration transfer can rewrite the crossing's held data. They are stated in the
   interface document.
-- `make own-bad` on the clean-1 database caught the merge-loop, exception, SLVT, port-buffer
-  and hold-buffer cases, but not the clock case as written: port-register clocks slowed by
-  up to 75 ps break the insertion cap at SS but no longer the neighbour-clock hold, since
-  the port paths now carry delay cells and the offset's margin. The case needs a stronger
-  edit, and until then the neighbour check's failure on a bad input rests on run route-2.
-- CI time after the change to parallel placement checks has not been measured on a clean
-  checkout; the last green run took 22.75 minutes.
+- DRC ran on 92 of the die's 456 windows (sign-off draws the windows), and the fakerams have
+  no layout, so their cells in the GDS are empty.
 
 ## Running
 
@@ -105,15 +104,17 @@ and Python 3.
 | `make sources` | regenerates signoff/power_sources.toml, the IR-drop sources of the bump array |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 
-Detailed routing takes about 100 minutes and 30 GB on 8 threads, and a whole sign-off run
-about 31 minutes.
+On 8 threads a clean `make signoff` takes about three hours (run clean-2): two hours for the
+flow to GDS, of which detailed routing is 94 minutes at a peak of 30 GB, 24 minutes for the
+views, own scripts and bad cases, and 34 minutes for the sign-off run.
 
-`.ci/run` installs what it needs and calls `make ci`. The function checks (4 threads) and
-the flow (8 threads) run side by side. The function side took 10.2 minutes in a trial on
-this machine while other runs shared it: the bench and coverage about 5 minutes each, then
-the mutants. The layout side is the longer one: synthesis takes about 4.5 minutes and the
-stages to detailed placement about 7, and then the early sign-off run, whose six timing
-sessions run at once on 8 cores, takes the rest with the placement checks beside it.
+`.ci/run` installs what it needs and calls `make ci`. The last landed CI run took 20.7
+minutes on a clean checkout. The function checks (4 threads) and the flow (8 threads) run
+side by side. On the function side the bench and coverage take about 5 minutes each, then
+the mutants, about 10 minutes in all. The layout side is the longer one. Synthesis takes
+about 4 minutes and the stages to detailed placement about 5.5 (run clean-2), and then the
+early sign-off run, whose six timing sessions run at once on 8 cores, takes the rest with
+the placement checks and the floorplan check beside it.
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The own
 scripts cover what sign-off does not measure: insertion delay at SS and FF against the
