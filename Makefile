@@ -15,7 +15,8 @@ LOGS := $(BUILD)/logs/asap7/sse_engine/base
 STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
-        report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check clean FORCE
+        report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check \
+        views-check-bad eco1 eco1-views clean FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -101,33 +102,90 @@ sources: $(RESULTS)/2_4_pdn.odb scripts/bump_sources.tcl flow/bumps.tcl
 	SOURCES_DB=$< openroad -no_init -exit scripts/bump_sources.tcl
 
 # hand-off views: LEF abstract, SDC, and a Liberty model for each corner, one session each
-VIEWS := $(RESULTS)/sse_engine.lef $(RESULTS)/6_final_func.sdc $(RESULTS)/6_final_shift.sdc \
-	$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine_tt.lib $(RESULTS)/sse_engine_ff.lib
+# views RESULTS LOGS
+define views
+$(1)/6_final_func.sdc $(1)/6_final_shift.sdc: $(1)/6_final_%.sdc: $(1)/6_final.odb flow/views.tcl constraints/%.sdc
+	RESULTS_DIR=$(1) VIEW_MODE=$$* $$(OPENROAD) flow/views.tcl > $(2)/views_$$*.log 2>&1 \
+		|| { tail -20 $(2)/views_$$*.log; exit 1; }
 
-$(RESULTS)/6_final_func.sdc $(RESULTS)/6_final_shift.sdc: $(RESULTS)/6_final_%.sdc: $(RESULTS)/6_final.odb flow/views.tcl constraints/%.sdc
-	RESULTS_DIR=$(RESULTS) VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
-		|| { tail -20 $(LOGS)/views_$*.log; exit 1; }
+# raw model and port figures of one corner
+$(1)/sse_engine_ff_raw.lib $(1)/sse_engine_ff_block.txt &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
+	RESULTS_DIR=$(1) VIEW_CORNER=ff $$(OPENROAD) flow/views.tcl > $(2)/views_ff.log 2>&1 \
+		|| { tail -20 $(2)/views_ff.log; exit 1; }
 
-$(RESULTS)/sse_engine_ff.lib: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
-	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 \
-		|| { tail -20 $(LOGS)/views_ff.log; exit 1; }
+$(1)/sse_engine_tt_raw.lib $(1)/sse_engine_tt_block.txt &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
+	RESULTS_DIR=$(1) VIEW_CORNER=tt $$(OPENROAD) flow/views.tcl > $(2)/views_tt.log 2>&1 \
+		|| { tail -20 $(2)/views_tt.log; exit 1; }
 
-$(RESULTS)/sse_engine_tt.lib: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
-	RESULTS_DIR=$(RESULTS) VIEW_CORNER=tt $(OPENROAD) flow/views.tcl > $(LOGS)/views_tt.log 2>&1 \
-		|| { tail -20 $(LOGS)/views_tt.log; exit 1; }
+$(1)/sse_engine_ss_raw.lib $(1)/sse_engine_ss_block.txt $(1)/sse_engine.lef &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
+	RESULTS_DIR=$(1) VIEW_CORNER=ss $$(OPENROAD) flow/views.tcl > $(2)/views_ss.log 2>&1 \
+		|| { tail -20 $(2)/views_ss.log; exit 1; }
 
-$(RESULTS)/sse_engine_ss.lib $(RESULTS)/sse_engine.lef &: $(RESULTS)/6_final.odb flow/views.tcl constraints/func.sdc
-	RESULTS_DIR=$(RESULTS) VIEW_CORNER=ss $(OPENROAD) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 \
-		|| { tail -20 $(LOGS)/views_ss.log; exit 1; }
+# the model handed off, completed from the raw model and the port figures
+$(1)/sse_engine_ss.lib $(1)/sse_engine_tt.lib $(1)/sse_engine_ff.lib: $(1)/sse_engine_%.lib: $(1)/sse_engine_%_raw.lib $(1)/sse_engine_%_block.txt flow/complete_model.py
+	python3 flow/complete_model.py $(1)/sse_engine_$$*_raw.lib $(1)/sse_engine_$$*_block.txt $$@ \
+		> $(2)/complete_model_$$*.log 2>&1 || { cat $(2)/complete_model_$$*.log; exit 1; }
+endef
+
+VIEW_FILES := sse_engine.lef 6_final_func.sdc 6_final_shift.sdc sse_engine_ss.lib sse_engine_tt.lib sse_engine_ff.lib
+VIEWS := $(addprefix $(RESULTS)/,$(VIEW_FILES))
+$(eval $(call views,$(RESULTS),$(LOGS)))
 
 views: $(VIEWS) $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
 
-# the views against the routed block, with a last line that says PASS or FAIL
-views-check: $(VIEWS)
-	RESULTS_DIR=$(RESULTS) CHECK_OUT=$(BUILD)/views_check CHECK_THREADS=4 openroad -no_init -exit \
-		scripts/check_views.tcl > $(LOGS)/views_check.log 2>&1 \
-		|| { grep -E '^(MISS|ERROR)' $(LOGS)/views_check.log; tail -1 $(LOGS)/views_check.log; exit 1; }
-	@tail -1 $(LOGS)/views_check.log
+# ECO 1 on the 1.0 database, in a flow variant of its own
+ECO_VARIANT := eco1
+ECO_RESULTS := $(BUILD)/results/asap7/sse_engine/$(ECO_VARIANT)
+ECO_LOGS := $(BUILD)/logs/asap7/sse_engine/$(ECO_VARIANT)
+ECO_VIEWS := $(addprefix $(ECO_RESULTS)/,$(VIEW_FILES))
+ECO_INPUTS := eco/eco1.tcl eco/eco1_edits.tcl eco/eco1_plan.tcl scripts/own_corner.tcl scripts/neighbour_clocks.tcl \
+	$(PHYSICAL) constraints/func.sdc
+
+$(STAMPS)/eco1: $(STAMPS)/finish FORCE
+	$(call write_stamp,$(STAMPS)/finish $(ECO_INPUTS),)
+
+$(ECO_RESULTS)/5_3_eco.odb: $(STAMPS)/eco1 $(RESULTS)/6_final.odb
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	RESULTS_DIR=$(RESULTS) ECO_DIR=$(ECO_RESULTS) $(TIMER) $(OPENROAD) eco/eco1.tcl > $(ECO_LOGS)/eco1.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/eco1.log; exit 1; }
+
+$(STAMPS)/eco1_finish: $(STAMPS)/eco1 FORCE
+	$(call write_stamp,$(STAMPS)/eco1 flow/finish.tcl $(PHYSICAL),)
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco1_finish $(ECO_RESULTS)/5_3_eco.odb
+	RESULTS_DIR=$(ECO_RESULTS) $(TIMER) $(OPENROAD) flow/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
+
+$(STAMPS)/eco1_gds: $(STAMPS)/eco1_finish FORCE
+	$(call write_stamp,$(STAMPS)/eco1_finish flow/config.mk,$(ASAP7_USE_VT))
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco1_gds $(ECO_RESULTS)/6_final.odb
+	$(TIMER) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(ECO_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+
+$(eval $(call views,$(ECO_RESULTS),$(ECO_LOGS)))
+
+eco1: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
+eco1-views: $(ECO_VIEWS) eco1
+
+# the views of 1.1 against its routed block, with a last line that says PASS or FAIL
+views-check: $(ECO_VIEWS)
+	RESULTS_DIR=$(ECO_RESULTS) CHECK_OUT=$(BUILD)/views_check CHECK_THREADS=4 openroad -no_init -exit \
+		scripts/check_views.tcl > $(ECO_LOGS)/views_check.log 2>&1 \
+		|| { grep -E '^(MISS|ERROR)' $(ECO_LOGS)/views_check.log; tail -1 $(ECO_LOGS)/views_check.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/views_check.log
+
+# The raw models lack the derates and the early arcs, so they must fail the views check on
+# their model rows and nowhere else.
+views-check-bad: $(ECO_VIEWS)
+	-RESULTS_DIR=$(ECO_RESULTS) CHECK_OUT=$(BUILD)/views_check_raw CHECK_THREADS=4 \
+		CHECK_MODEL_SS=$(ECO_RESULTS)/sse_engine_ss_raw.lib CHECK_MODEL_TT=$(ECO_RESULTS)/sse_engine_tt_raw.lib \
+		CHECK_MODEL_FF=$(ECO_RESULTS)/sse_engine_ff_raw.lib openroad -no_init -exit scripts/check_views.tcl \
+		> $(ECO_LOGS)/views_check_raw.log 2>&1
+	tail -1 $(ECO_LOGS)/views_check_raw.log | grep '^FAIL  hand-off views'
+	! grep -E '^MISS  .*(could not run|session failed|no record|no figure)' $(ECO_LOGS)/views_check_raw.log
+	grep -q '^MISS  ss grad_tdata\[0\] clock to output, min, block at' $(ECO_LOGS)/views_check_raw.log
+	grep -q '^MISS  ss query_tdata\[0\] setup, block at' $(ECO_LOGS)/views_check_raw.log
 
 floorplan: pdn
 place: detail_place
@@ -165,47 +223,66 @@ check: $(RESULTS)/3_4_detail_place.odb
 clean:
 	rm -rf $(BUILD)
 
-# own sign-off scripts on the routed design
+# own sign-off scripts on the routed design of the ECO
 # Each writes a log with a last line that says PASS or FAIL; a miss does not stop the others.
 OWN := build/own
 OWN_STA := clock_insertion:ss clock_insertion:ff merge_loop:ss merge_loop:ff cell_share:ss
+OWN_DB := STA_DB=$(ECO_RESULTS)/6_final.odb STA_SPEF=$(ECO_RESULTS)/6_final.spef
 
-own: $(STAMPS)/finish
+own: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(OWN)
 	@rm -f $(OWN)/summary.txt
 	@for item in $(OWN_STA); do \
 		script=$${item%%:*}; corner=$${item##*:}; \
-		STA_CORNER=$$corner STA_OUT=$(OWN) openroad -no_init -threads 4 -exit scripts/$$script.tcl \
+		$(OWN_DB) STA_CORNER=$$corner STA_OUT=$(OWN) openroad -no_init -threads 4 -exit scripts/$$script.tcl \
 			> $(OWN)/$${script}_$$corner.log 2>&1; \
 		echo "$$script $$corner: exit $$? | $$(tail -1 $(OWN)/$${script}_$$corner.log)" >> $(OWN)/summary.txt; \
 	done
-	@CHECK_DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
+	@$(OWN_DB) openroad -no_init -exit scripts/port_drive.tcl > $(OWN)/port_drive.log 2>&1; \
+		echo "port_drive: exit $$? | $$(tail -1 $(OWN)/port_drive.log)" >> $(OWN)/summary.txt
+	@CHECK_DB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
 		echo "check_floorplan: exit $$? | $$(tail -1 $(OWN)/check_floorplan.log)" >> $(OWN)/summary.txt
-	@HOLD_DB=$(RESULTS)/6_final.odb HOLD_OUT=$(OWN)/hold_buffers.txt openroad -no_init -threads 4 -exit \
+	@HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_OUT=$(OWN)/hold_buffers.txt openroad -no_init -threads 4 -exit \
 		scripts/hold_buffers.tcl > $(OWN)/hold_buffers.log 2>&1; \
 		echo "hold_buffers: exit $$? | $$(tail -1 $(OWN)/hold_buffers.log)" >> $(OWN)/summary.txt
 	@for script in scan_shift reset_x; do \
-		python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
+		SIM_NETLIST=$(ECO_RESULTS)/6_final.v python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
 		echo "$$script: exit $$? | $$(tail -1 $(OWN)/$$script.log)" >> $(OWN)/summary.txt; \
 	done
 	@cat $(OWN)/summary.txt
 	@! grep -v ': exit 0 |' $(OWN)/summary.txt > /dev/null
 
-# the own scripts on broken inputs, where each must fail
-own-bad: $(STAMPS)/finish
-	scripts/bad_cases.sh
+# the own scripts on broken inputs, where each must fail; the 1.0 database is the broken input
+# of the port drive check, since four of its output buffers also drive logic
+own-bad: $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb
+	$(OWN_DB) scripts/bad_cases.sh
 	@mkdir -p $(OWN)/bad
-	python3 scripts/break_netlist.py --swap-si 3 --output $(OWN)/bad/swap_si.v
+	STA_DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/port_drive.tcl > $(OWN)/bad/port_drive.log 2>&1; \
+		status=$$?; grep MISS $(OWN)/bad/port_drive.log; test $$status -ne 0 \
+		&& grep -qx 'MISS  output buffers that drive only their port: .*, also driving logic: grad_tlast grad_tvalid query_tready refill_tready' \
+			$(OWN)/bad/port_drive.log \
+		&& test "$$(grep -c '^MISS' $(OWN)/bad/port_drive.log)" -eq 1
+	python3 scripts/break_netlist.py --netlist $(ECO_RESULTS)/6_final.v --swap-si 3 --output $(OWN)/bad/swap_si.v
 	! python3 scripts/scan_shift.py --netlist $(OWN)/bad/swap_si.v --out $(OWN)/bad/scan_shift
-	python3 scripts/break_netlist.py --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
+	python3 scripts/break_netlist.py --netlist $(ECO_RESULTS)/6_final.v --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
 	! python3 scripts/reset_x.py --netlist $(OWN)/bad/drop_reset.v --out $(OWN)/bad/reset_x
 
-# the whole sign-off of the routed design, after the own scripts, their broken inputs and the
-# views check; RECORD=--record renews
-# runs/signoff.csv after a change that moves its figures
-signoff: $(RESULTS)/6_final.gds $(VIEWS)
-	-$(MAKE) --no-print-directory -k -j 3 own own-bad views-check
-	$(SIGNOFF) -j 8 $(RECORD)
+# The whole sign-off: the own scripts, their broken inputs and the views checks, then the
+# command on 1.0 and on the ECO side by side. Each step runs even when an earlier one failed,
+# and the recipe fails if any of them failed. RECORD=--record renews the ECO's rows of
+# runs/signoff.csv, RECORD_BASE=--record those of 1.0.
+SIGNOFF_ECO := signoff run signoff/sse_engine_eco1.toml
+
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 4 own own-bad views-check views-check-bad || status=1; \
+	mkdir -p $(BUILD)/signoff_logs; \
+	$(SIGNOFF) -j 7 $(RECORD_BASE) > $(BUILD)/signoff_logs/sse_engine.log 2>&1 & base=$$!; \
+	$(SIGNOFF_ECO) -j 7 $(RECORD) > $(BUILD)/signoff_logs/sse_engine_eco1.log 2>&1; eco=$$?; \
+	wait $$base; base=$$?; \
+	for name in sse_engine sse_engine_eco1; do echo "== $$name"; tail -40 $(BUILD)/signoff_logs/$$name.log; done; \
+	echo "own, bad cases and views check: $$status; sign-off 1.0: exit $$base; sign-off ECO 1: exit $$eco"; \
+	test $$status -eq 0 && test $$base -eq 0 && test $$eco -eq 0
 
 # continuous integration
 # The function checks and the flow run side by side (4 and 8 threads).

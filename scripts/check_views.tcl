@@ -28,12 +28,16 @@ set arcs {
     {grad_tdata[0] clock to output} output grad_tdata[0] core_clk
     {grad_tdata[0] clock to output, min} output_min grad_tdata[0] core_clk
     {ahb_haddr[0] setup} setup ahb_haddr[0] fabric_clk
+    {ahb_haddr[0] hold} hold ahb_haddr[0] fabric_clk
     {ahb_hrdata[0] clock to output} output ahb_hrdata[0] fabric_clk
+    {ahb_hrdata[0] clock to output, min} output_min ahb_hrdata[0] fabric_clk
 }
 
-# A model arc passes within 5 ps or 2 % of the block's figure, whichever is larger. The model
-# is written from the same database and parasitics, so the margin covers table interpolation
-# only, and a larger gap means a wrong corner, stale views or a lost derate.
+# Timed with our derates, a model arc must never be optimistic: its setup, hold and late
+# clock-to-output must not lie below the block's, nor its early clock-to-output above. It may
+# be pessimistic by 5 ps or 2 % of the block's figure, whichever is larger. The model is
+# completed from the same database and parasitics, so the margin covers table interpolation
+# only, and a larger gap means a wrong corner, stale views or a derate counted twice.
 set tolerance_ps 5.0
 set tolerance_share 0.02
 
@@ -654,8 +658,9 @@ proc compare_ports {name ports other_name other} {
 
 # model figures against the block's, one table for all corners
 # Both are timed with the derates of our constraints, as the top and the sign-off time them,
-# and again without, as write_timing_model times the block. The second shows whether the
-# model is true to the block, the first what the top will see.
+# and again without. The model's setup and hold carry the derate's share of our own paths,
+# so without derates they lie above the block's by that share. Those rows must still not be
+# optimistic, since a top may time without derates, but they have no upper limit.
 proc check_models {} {
     global view_corners arcs
     puts [format "%-6s %-36s %8s %8s %8s   %8s %8s %8s" "" "" derated "" "" "no derate" "" ""]
@@ -704,8 +709,9 @@ proc check_models {} {
             puts [format "%-6s %-36s %8.1f %8.1f %+8.1f   %8.1f %8.1f %+8.1f" $corner $label \
                 $model_arc $block_arc [expr {$model_arc - $block_arc}] \
                 $model_plain $block_plain [expr {$model_plain - $block_plain}]]
-            lappend rows [arc_row "$corner $label, block at $endpoint" $model_arc $block_arc]
-            lappend rows [arc_row "$corner $label without derates" $model_plain $block_plain]
+            set early [expr {$kind eq "output_min"}]
+            lappend rows [arc_row "$corner $label, block at $endpoint" $model_arc $block_arc $early 1]
+            lappend rows [arc_row "$corner $label without derates" $model_plain $block_plain $early 0]
         }
     }
     foreach row $rows {
@@ -713,12 +719,23 @@ proc check_models {} {
     }
 }
 
-proc arc_row {text figure own} {
+# An early clock-to-output is safe when the model's is no later than the block's, every other
+# arc when the model's is no smaller.
+proc arc_row {text figure own early bounded} {
     global tolerance_ps tolerance_share
-    set allowed [expr {max($tolerance_ps, $tolerance_share * abs($own))}]
     set difference [expr {$figure - $own}]
-    return [list [expr {abs($difference) <= $allowed}] \
-        [format "%s: model %.1f ps, block %.1f ps, difference %+.1f ps, allowed %.1f ps" $text $figure $own $difference $allowed]]
+    set pessimism [expr {$early ? -$difference : $difference}]
+    if {$bounded} {
+        set allowed [expr {max($tolerance_ps, $tolerance_share * abs($own))}]
+        set ok [expr {$pessimism >= 0 && $pessimism <= $allowed}]
+        set limit [format "allowed 0 to %.1f ps on the safe side" $allowed]
+    } else {
+        set ok [expr {$pessimism >= 0}]
+        set limit "allowed on the safe side only"
+    }
+    set side [expr {$pessimism >= 0 ? "safe" : "optimistic"}]
+    return [list $ok [format "%s: model %.2f ps, block %.2f ps, %.2f ps %s, %s" $text $figure $own \
+        [expr {abs($difference)}] $side $limit]]
 }
 
 if {$step ne ""} {

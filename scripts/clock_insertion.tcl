@@ -1,12 +1,10 @@
 # core_clk insertion delay, port register arrival and neighbour clock timing at one corner
 
 source scripts/own_corner.tcl
+source scripts/neighbour_clocks.tcl
 
 set insertion_cap 350.0
-# The neighbours' port-register latency: 350 ps at SS, and at FF scaled by our own tree's FF to
-# SS ratio of run signoff-1 (0.641), as in constraints/func.sdc.
-set neighbour_latency {ss 350.0 ff 224.0}
-set port_groups {query refill grad}
+set port_hold_floor 5.0
 
 proc spread {values} {
     set count [llength $values]
@@ -47,10 +45,6 @@ proc macro_arrivals {clock_name} {
     return $arrivals
 }
 
-proc group_ports {group direction} {
-    return [get_ports -quiet -filter "direction == $direction" ${group}_*]
-}
-
 # clock pins of the registers that the core_clk port paths end at or start from
 proc port_register_pins {arrivals {groups ""}} {
     global port_groups
@@ -77,77 +71,6 @@ proc port_register_pins {arrivals {groups ""}} {
         }
     }
     return [dict keys $pins]
-}
-
-# neighbour clocks
-# Each port group gets a virtual clock with the neighbours' latency and the budgets that the SDC
-# gave its ports, read back from the SDC as loaded. sse_locked_budgets keeps the neighbour offset
-# out of the SDC's own delays, so that it is not counted twice. The delays are added to the ones against our
-# own mean, since the sdc.tcl of signoff refuses to replace an input delay that has a reference pin.
-proc add_neighbour_clocks {latency} {
-    global out corner port_groups
-    set written [file join $out func_as_read_$corner.sdc]
-    file mkdir $out
-    write_sdc -no_timestamp $written
-    set channel [open $written]
-    set lines [split [read $channel] "\n"]
-    close $channel
-
-    set period [get_property [get_clocks core_clk] period]
-    set uncertainty {}
-    foreach line $lines {
-        if {[regexp {^set_clock_uncertainty (-setup|-hold) ([-0-9.e]+) (core_clk|\[get_clocks \{core_clk\}\])$} $line -> side value]} {
-            dict set uncertainty $side $value
-        }
-    }
-    if {[dict size $uncertainty] != 2} {
-        error "core_clk setup and hold uncertainty not found in the SDC"
-    }
-
-    set ports {}
-    foreach group $port_groups {
-        create_clock -name neighbour_$group -period $period
-        set_clock_latency $latency [get_clocks neighbour_$group]
-        dict for {side value} $uncertainty {
-            set_clock_uncertainty $side $value [get_clocks neighbour_$group]
-        }
-        foreach port [concat [group_ports $group input] [group_ports $group output]] {
-            dict set ports [get_full_name $port] $group
-        }
-    }
-
-    set budgets 0
-    foreach line $lines {
-        if {![regexp {^set_(input|output)_delay ([-0-9.e]+) -clock \[get_clocks \{core_clk\}\] (.*) \[get_ports \{(.+)\}\]$} \
-                $line -> direction value options port]} {
-            continue
-        }
-        if {![dict exists $ports $port]} {
-            continue
-        }
-        set flags [lmap word [split $options " "] {expr {$word in {-min -max -rise -fall} ? $word : [continue]}}]
-        set_${direction}_delay -clock neighbour_[dict get $ports $port] -add_delay {*}$flags $value [get_ports $port]
-        incr budgets
-    }
-    if {$budgets == 0} {
-        error "no core_clk port budgets found in the SDC"
-    }
-    return $budgets
-}
-
-# worst path over every path group, as {slack start end}
-proc worst_slack {options side} {
-    set worst ""
-    foreach end [find_timing_paths {*}$options -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
-            set worst $end
-        }
-    }
-    if {$worst eq ""} {
-        return ""
-    }
-    return [list [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
-        [get_full_name [get_property $worst endpoint]]]
 }
 
 set ::sse_locked_budgets 1
@@ -206,6 +129,7 @@ run_checks "clock insertion $corner" {
     set latency [dict get $neighbour_latency $corner]
     set budgets [add_neighbour_clocks $latency]
     note [format "neighbour clocks at %.1f ps latency, %d port budgets from %s" $latency $budgets $constraints]
+    # Flat timing at the top can take a few ps from a block's hold, so each port keeps 5 ps.
     foreach group $port_groups {
         foreach {side check} {max setup min hold} {
             set slacks {}
@@ -220,8 +144,19 @@ run_checks "clock insertion $corner" {
                 lappend slacks $slack
                 lappend found [format "%s %.1f ps (%s to %s)" $direction $slack $start $end]
             }
-            verdict [expr {[llength $slacks] == 2 && [tcl::mathfunc::min {*}$slacks] >= 0}] \
+            set floor [expr {$check eq "hold" ? $port_hold_floor : 0.0}]
+            verdict [expr {[llength $slacks] == 2 && [tcl::mathfunc::min {*}$slacks] >= $floor}] \
                 "$group ports $check against the neighbour clock at $corner: [join $found {, }]"
         }
     }
+
+    # every port's margins, for the records
+    set table [file join $out neighbour_ports_$corner.tsv]
+    set sink [open $table w]
+    puts $sink "port\tdirection\tsetup_ps\thold_ps"
+    foreach row [port_slacks] {
+        puts $sink [join $row \t]
+    }
+    close $sink
+    note "every port's neighbour setup and hold in $table"
 }

@@ -1,0 +1,32 @@
+# Sign-off configuration of ECO 1 (release 1.1) on the 1.0 database
+include = ["signoff/sse_engine.limits.toml", "signoff/power_sources.toml", "signoff/sse_engine_common.toml"]
+
+[files]
+synth = "build/flow/results/asap7/sse_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/sse_engine/eco1/6_final.odb"
+gds = "build/flow/results/asap7/sse_engine/eco1/6_final.gds"
+
+# The ECO changes connections and adds delay cells ahead of output port buffers. Fill around
+# those buffers is taken out to make room and put back afterwards.
+[frozen]
+start = "build/flow/results/asap7/sse_engine/base/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["eco1_*"]
+reason = "eco1_* are the ECO's delay cells ahead of output port buffers, placed beside them"
+
+# bounds from the plan of the change: four read-back ports and a few thin port holds
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
