@@ -6,13 +6,13 @@ synth = "build/flow/results/asap7/sse_engine/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sse_engine/eco1/6_final.odb"
 gds = "build/flow/results/asap7/sse_engine/eco1/6_final.gds"
 
-# The ECO changes connections and adds delay cells ahead of output port buffers. Fill around
-# those buffers is taken out to make room and put back afterwards.
+# The ECO changes connections and adds delay cells (eco1_*) ahead of output port buffers.
+# New cells break no placement rule, since no cell of 1.0 moves or goes, so nothing is
+# excepted. Fill and decap are not counted as cells, so the fill taken out around the port
+# buffers and put back afterwards counts neither.
 [frozen]
 start = "build/flow/results/asap7/sse_engine/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco1_*"]
-reason = "eco1_* are the ECO's delay cells ahead of output port buffers, placed beside them"
 
 # bounds from the plan of the change: four read-back ports and a few thin port holds
 [[goal]]
