@@ -240,7 +240,7 @@ own: $(ECO_RESULTS)/6_final.odb
 	done
 	@$(OWN_DB) openroad -no_init -exit scripts/port_drive.tcl > $(OWN)/port_drive.log 2>&1; \
 		echo "port_drive: exit $$? | $$(tail -1 $(OWN)/port_drive.log)" >> $(OWN)/summary.txt
-	@CHECK_DB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
+	@CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
 		echo "check_floorplan: exit $$? | $$(tail -1 $(OWN)/check_floorplan.log)" >> $(OWN)/summary.txt
 	@HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_OUT=$(OWN)/hold_buffers.txt openroad -no_init -threads 4 -exit \
 		scripts/hold_buffers.tcl > $(OWN)/hold_buffers.log 2>&1; \

@@ -11,13 +11,16 @@ gradient writer on the east edge. The register fabric and the chip's test logic 
 on the north edge, and the south edge has no pins. Signals are routed on M2 to M7, while
 M8 and M9 carry only power, so the top routes nothing over a copy.
 
-Every figure that depends on the layout names its run. Run clean-2 is the final rebuild
-from a clean checkout, carried through routing, the hand-off views and sign-off (run
-record Release, section Run clean-2). It differs from the closure rebuild, run clean-1
-(run record Closure, section Clean rebuild, run clean-1), in one flow change only, the
-BUFx4 beside each scan_out pin that is described under Port cells. Its sign-off passed
-every check that applies to the block. Run route-2 and its sign-off run signoff-1 predate
-the closure fixes and are named only where a rule of the constraints still rests on them.
+Release 1.1 is the one to integrate. It is the 1.0 database with ECO 1, which moves the
+internal loads of four outputs off their port nets and puts a delay cell ahead of the
+port buffer of 22 outputs (run record ECO 1 and release 1.1). The ECO moves no cell and
+changes no clock, pin or port, so the pins, clocks and insertion delays below are those of
+1.0. Every figure that depends on the layout names its run. Run clean-3 rebuilt 1.0 from
+a clean checkout with the same figures as run clean-2, the 1.0 release run, and then ran
+ECO 1, the hand-off views and both sign-off configurations. Figures marked clean-2 hold
+for 1.1 unless a 1.1 figure (run clean-3) is given beside them. Run clean-1 was the
+closure rebuild, and run route-2 and its sign-off run signoff-1 predate the closure fixes.
+They are named only where a rule of the constraints still rests on them.
 Rules taken from the constraints and the flow scripts carry no run name.
 
 Pins
@@ -280,12 +283,19 @@ scan_in                                8      a BUFx16f wire buffer
 core_clk, fabric_clk                   2      the root BUFx12 of the clock tree
 unread inputs                          10     none (hburst, hprot, hmastlock, htrans[0],
                                               refill_tuser[11])
-outputs other than scan_out            118    driven by the port's BUFx4
+outputs other than scan_out            118    driven by the port's BUFx4; in 1.1 an
+                                              HB2xp67 drives the BUFx4 of query_tready,
+                                              refill_tready and 20 grad_tdata bits
 scan_out                               8      driven by the BUFx4 added at stitching
 =====================================  =====  ===============================================
 
 No port meets logic in run clean-2. In run clean-1 the last flop of chain 7 drove
 scan_out[7] directly, which failed sign-off and led to the scan output buffers.
+
+The RTL reads query_tready, refill_tready, grad_tvalid and grad_tlast back. In 1.0 their
+BUFx4 also drove those internal gates, which then saw the top's load on the port. In 1.1
+the internal gates hang on the net ahead of the buffer, and every output buffer drives its
+port alone (``scripts/port_drive.tcl``, run clean-3).
 
 Hold repair uses the platform's HB delay cells. In run clean-2 it left 1,841 hold
 buffers, all HB4xp67, against 1,754 in run clean-1 and 7,899 in run route-2. The largest

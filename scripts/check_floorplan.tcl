@@ -33,7 +33,13 @@ set core_height [um [$core dy]]
 verdict [expr {abs($core_height / $core_width - 1.3) < 0.01}] \
     [format "core %.3f x %.3f um, height %.3f widths (1.3)" $core_width $core_height [expr {$core_height / $core_width}]]
 
-set floorplan_db [file join [file dirname $::env(CHECK_DB)] 2_1_floorplan.odb]
+# An ECO's database has no floorplan stage of its own, so it names that of the build it
+# started from.
+if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
+    set floorplan_db $::env(CHECK_FLOORPLAN_DB)
+} else {
+    set floorplan_db [file join [file dirname $::env(CHECK_DB)] 2_1_floorplan.odb]
+}
 if {[file exists $floorplan_db]} {
     set floorplan [odb::dbDatabase_create]
     odb::read_db $floorplan $floorplan_db

@@ -95,11 +95,13 @@ and Python 3.
 | `make place` | synthesis through detailed placement (port buffers before global placement), into build/flow |
 | `make cts global_route` | clock tree, scan order by clock leaf, global routing, timed and repaired at SS and FF |
 | `make route eco finish gds` | decap and fill, detailed routing, the ECO on the routed database (it passes the database on unchanged when nothing is to repair), the final database, DEF, netlist and SPEF, and the GDS |
-| `make views` | hand-off views: GDS, LEF abstract, SDC of each mode, Liberty at SS, TT and FF, netlist and SPEF |
-| `make views-check` | the views read back as an integrator would use them and compared with the block's own timing |
-| `make own` | the own sign-off scripts on the routed design (summary in build/own) |
-| `make own-bad` | the own scripts on broken inputs, where each must fail |
-| `make signoff` | the whole flow from a clean checkout to GDS, the own scripts, their broken inputs, the views check, and `signoff run` in full (`RECORD=--record` renews runs/signoff.csv) |
+| `make views` | hand-off views of 1.0: GDS, LEF abstract, SDC of each mode, Liberty at SS, TT and FF (raw from write_timing_model, and completed by flow/complete_model.py), netlist and SPEF |
+| `make eco1 eco1-views` | ECO 1 on the 1.0 database (eco/eco1.tcl) into build/flow/results/asap7/sse_engine/eco1, its final database, netlist, SPEF and GDS, and its views |
+| `make views-check` | the views of 1.1 read back as an integrator would use them and compared with the block's own derated timing |
+| `make views-check-bad` | the same check on the raw models, which must fail on their model rows |
+| `make own` | the own sign-off scripts on the ECO's routed design (summary in build/own) |
+| `make own-bad` | the own scripts on broken inputs, where each must fail (the port drive check on the 1.0 database) |
+| `make signoff` | the whole flow from a clean checkout to the 1.0 GDS, ECO 1, the own scripts, their broken inputs, both views checks, and `signoff run` in full on signoff/sse_engine.toml and signoff/sse_engine_eco1.toml side by side; it fails if any of them fails (`RECORD=--record` renews the ECO's rows of runs/signoff.csv, `RECORD_BASE=--record` those of 1.0) |
 | `make report check image` | placed timing and power, the floorplan and scan check, and the layout pictures |
 | `make sources` | regenerates signoff/power_sources.toml, the IR-drop sources of the bump array |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
