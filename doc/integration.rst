@@ -14,8 +14,8 @@ M8 and M9 carry only power, so the top routes nothing over a copy.
 Release 1.1 is the one to integrate. It is the 1.0 database with ECO 1, which moves the
 internal loads of four outputs off their port nets and puts a delay cell ahead of the
 port buffer of 22 outputs (run record ECO 1 and release 1.1). The ECO moves no cell and
-changes no clock, pin or port, so the pins, clocks and insertion delays below are those of
-1.0. Every figure that depends on the layout names its run. Run clean-3 rebuilt 1.0 from
+changes no clock cell, pin or port, so the pins and clocks below are those of 1.0. Its
+rerouting moved the clock arrivals by up to 2 ps (given under Clocks). Every figure that depends on the layout names its run. Run clean-3 rebuilt 1.0 from
 a clean checkout with the same figures as run clean-2, the 1.0 release run, and then ran
 ECO 1, the hand-off views and both sign-off configurations. Figures marked clean-2 hold
 for 1.1 unless a 1.1 figure (run clean-3) is given beside them. Run clean-1 was the
@@ -140,7 +140,13 @@ core_clk, 10 SRAM clock pins     FF      134.4, 138.1, 139.9     clean-2
 fabric_clk, 296 registers        SS      91.3, 97.7, 108.3       clean-2
 fabric_clk, 296 registers        TT      69.1, 75.2, 85.5        clean-2
 fabric_clk, 296 registers        FF      56.7, 62.9, 73.3        clean-2
+core_clk, 12,362 registers       SS      234.3, 259.1, 283.1     1.1, clean-3
+core_clk, 12,362 registers       FF      148.3, 165.7, 188.9     1.1, clean-3
 ===============================  ======  ======================  ==========
+
+In 1.1 the ECO's rerouting moved the core_clk arrivals by up to 2 ps, and its port
+registers lie 17.2 ps before to 24.0 ps after the register mean at SS and 9.7 ps before to
+23.2 ps after it at FF (run clean-3).
 
 The Liberty models carry the clock-tree path from an ideal edge at the pin instead, which
 is how the top should count it under its own driver. The table gives the earliest and the
@@ -212,8 +218,9 @@ latencies are assumptions about the top. If the chip builds the neighbours' tree
 latencies, the SDC must change with them.
 
 ``scripts/clock_insertion.tcl`` times the ports once more against virtual neighbour
-clocks at 350 ps at SS and 224 ps at FF, on 1,564 port budgets. Its worst slacks are
-below in ps.
+clocks at 350 ps at SS and 224 ps at FF, on 1,564 port budgets, and wants at least 5 ps of
+hold at every port, since flat timing at the top can take a few picoseconds from a
+block's hold. Its worst slacks are below in ps, for 1.0 and 1.1.
 
 ===========  ======  ===========  ==========  ============  ===========  ==========
 ports        corner  input setup  input hold  output setup  output hold  run
@@ -224,10 +231,19 @@ refill       SS      +382.9       +160.2      +657.9        +28.0        clean-2
 refill       FF      +558.4       +81.5       +709.2        +5.2         clean-2
 gradient     SS      +90.7        +157.0      +392.1        +51.5        clean-2
 gradient     FF      +311.9       +84.2       +499.9        +7.6         clean-2
+query        SS      +205.2       +158.7      +531.7        +92.4        1.1, clean-3
+query        FF      +433.1       +79.9       +608.1        +46.9        1.1, clean-3
+refill       SS      +383.2       +159.2      +508.2        +147.0       1.1, clean-3
+refill       FF      +560.8       +80.7       +646.9        +60.2        1.1, clean-3
+gradient     SS      +90.8        +156.7      +383.3        +55.9        1.1, clean-3
+gradient     FF      +312.2       +83.9       +499.1        +10.4        1.1, clean-3
 ===========  ======  ===========  ==========  ============  ===========  ==========
 
-The worst output hold at both corners is query_tready, and the worst input setup is
-grad_tready at SS.
+In 1.0 the worst output hold at both corners was query_tready. In 1.1 the HB2xp67 ahead
+of its port buffer, and of those of refill_tready and 20 grad_tdata bits, leaves
+grad_tdata[22] as the worst output hold (+10.4 ps at FF). The worst input setup is
+grad_tready at SS in both. ``neighbour_ports_ss.tsv`` and ``neighbour_ports_ff.tsv`` in
+the script's output folder give every port's figures.
 
 The scan ports have a zero delay in function, with their paths bounded to one core
 period, because they carry data only in shift. The scan ports of chains 0 to 6 and
@@ -503,9 +519,11 @@ SDC, shift      6_final_shift.sdc           ``flow/views.tcl`` (write_sdc at    
                                             SS from ``constraints/shift.sdc``)  ``constraints/shift.sdc``
 parasitics      6_final.spef                ``make finish``, the platform's     every net annotated at every
                                             extraction rules                    corner (run clean-2)
-Liberty         sse_engine_ss.lib,          ``flow/views.tcl``                  interface arcs against the block
-                sse_engine_tt.lib,          (write_timing_model), one corner    at each corner (views check, run
-                sse_engine_ff.lib           a session                           clean-2)
+Liberty         sse_engine_ss.lib,          ``flow/views.tcl``                  interface arcs against the
+                sse_engine_tt.lib,          (write_timing_model and the         block's derated timing at each
+                sse_engine_ff.lib           block's port figures), one corner   corner (views check, run
+                                            a session, completed by             clean-3)
+                                            ``flow/complete_model.py``
 ==============  ==========================  ==================================  ==================================
 
 The equivalence checks compare the netlists with scan_en low, so they leave out the eight
@@ -519,44 +537,49 @@ BUFx4 driving cell and the 5 fF port load. The Liberty corners are SS (0.63 V, 1
 set of extraction rules. The models are written without the SDC's driving cell and port
 load, so the top applies its own. They list VDD and VSS as plain input pins.
 
-Margins for the models
-~~~~~~~~~~~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-The views check of run clean-2 found the abstract, the DEF and the netlist consistent
-(899 pins in the LEF and the DEF, 897 signal ports in the netlist and each model). Without
-derates on either side the models agree with the block within 0.3 ps on every arc but the
-minimum clock-to-output. The check reported 18 misses from two limits of
-write_timing_model, which the top must cover with margin until the models are built
-another way.
+write_timing_model leaves two gaps, which ``flow/complete_model.py`` closes from the
+block's own timing, measured in the same one-corner session
+(``sse_engine_CORNER_block.txt``).
 
-* The setup and hold times at the inputs carry no OCV derate. Sign-off derates the data
-  path and the clock path by 5% against each other, so the model is optimistic by 5% of
-  the port's data path plus our clock insertion.
-* Each arc has a single table, so the early clock-to-output takes the late values. The
-  hold check at the receiver of an output is then optimistic.
+* It times the block without derates, so its setup and hold at the inputs lack the 5%
+  that sign-off puts between the data path and the clock path. The completed model adds
+  each port's derate share, measured on the block.
+* It writes one table an edge from the late paths, and the top reads it for the early
+  clock-to-output too. The early paths are faster (18.2 ps at SS on grad_tdata[0]),
+  because the timer takes the low end of each pin's capacitance range there. The completed
+  model adds an early arc to each output, marked ``sdf_cond : "early"`` so that a timer
+  keeps both arcs, and takes the later arc for setup and the earlier for hold.
 
-The maximum clock-to-output needs no margin, because it is a cell delay that the top's
-own 5% derate scales like any other. It matched the block within 0.3 ps on grad_tdata[0]
-and ahb_hrdata[0] at every corner (run clean-2).
+The clock-to-output arcs carry no derate share, because the top derates them as its own
+cells. The completed values are exact at the SDC's 5 fF port load, and at other loads the
+tables keep write_timing_model's slopes. The raw models stay beside the completed ones
+(``sse_engine_CORNER_raw.lib``) and fail the views check, with 44 misses in run clean-3.
 
-=========================================  ===============================  ===================
-check at the top                           gap found (ps), SS, TT, FF       margin to add (ps),
-                                           (run clean-2)                    SS, TT, FF
-=========================================  ===============================  ===================
-setup and hold at core_clk inputs          19.7 to 27.2, 14.7 to 20.1,      28, 21, 17
-                                           12.2 to 16.2
-setup at AHB inputs                        9.9, 7.1, 5.8                    10, 8, 6
-hold at the receiver of a core_clk output  17.3 to 18.2, 11.7 to 12.3,      19, 13, 10
-                                           8.8 to 9.3
-=========================================  ===============================  ===================
+The views check of run clean-3 compared 1.1's models with the block, both timed with our
+derates as the top and sign-off time them, at nine arcs a corner. A model may be
+pessimistic by 5 ps or 2% at most and never optimistic. Without derates on either side a
+model must still not be optimistic. Figures are in ps, a setup or hold figure being the
+time that the port needs before or after the clock edge at the pin.
 
-Each gap was measured on one bit of its group (query_tdata[0] setup and hold and
-grad_tready setup, ahb_haddr[0] setup, grad_tdata[0]). The lower figure of the output
-row is with derates on both sides and the higher one without. The margins are the largest
-gap of each row rounded up to the next picosecond. For a port with a longer internal path
-the top should take 5% of that path plus our insertion delay where it is larger. The hold
-at the AHB inputs and the minimum clock-to-output of the AHB outputs were not measured in
-run clean-2, and the same causes apply to them.
+========================================  ======  ======  ======  ======  ======  ======
+arc (derated, model / block)              SS              TT              FF
+========================================  ======  ======  ======  ======  ======  ======
+query_tdata[0] setup                      -11.6   -11.6   -39.4   -39.4   -51.6   -51.6
+query_tdata[0] hold                       101.0   101.0   97.6    97.6    97.3    97.2
+grad_tready setup                         164.1   164.1   92.3    92.2    56.0    55.9
+grad_tdata[0] clock to output             483.3   483.3   355.3   355.2   284.3   284.3
+grad_tdata[0] clock to output, early      399.8   399.9   298.7   298.7   242.1   242.2
+ahb_haddr[0] setup                        73.9    73.8    40.6    40.6    24.1    24.0
+ahb_haddr[0] hold                         6.8     6.8     14.2    14.2    21.2    21.2
+ahb_hrdata[0] clock to output             231.6   231.6   166.9   166.8   131.0   131.0
+ahb_hrdata[0] clock to output, early      194.6   194.7   142.2   142.2   112.8   112.8
+========================================  ======  ======  ======  ======  ======  ======
+
+The top needs no margin of its own for the models. For an arc that the check does not
+compare, the completion rests on the same measurement of the block, run over every port.
 
 Open items
 ----------

@@ -63,17 +63,40 @@ The one surviving mutant holds a bit of the leading-zero count in the last FP32 
 the dot stream at 1. It changes the count only for an adder sum of 2 or 3, which no pair of
 operands gives, so no test can catch it; the proof of this was not completed by the tool.
 
-Nothing stands in signoff/pending. All own scripts pass on the final database, and `make
-own-bad` catches all seven of its broken inputs. What is still weak or unmet outside
-sign-off:
+## Release 1.1
 
-- `make views-check` fails with 18 misses. The Liberty models carry no OCV derate in their
-  setup and hold, and their early clock-to-output is late-valued (up to 18.2 ps at SS
-  without derates). doc/integration.rst gives the margins that the top must add.
-- The neighbour-clock hold of query_tready at FF is +1.5 ps, the block's smallest margin.
-- Four outputs (query_tready, refill_tready, grad_tvalid, grad_tlast) have internal gates
-  on the port side of their BUFx4, because the RTL reads them back. Sign-off's port check
-  passes them, but those gates see the top's load.
+Release 1.1 is the 1.0 database with ECO 1 (runs/13_eco1.rst). The RTL and the scripts
+that build 1.0 are unchanged, so `make` still rebuilds the 1.0 database, and
+`eco/eco1.tcl` runs on it in a build folder of its own. It changed four things.
+
+- The internal gates that read query_tready, refill_tready, grad_tvalid and grad_tlast
+  back now hang on the net ahead of the port buffer, so every output buffer drives its
+  port alone. Only connections changed (seven pins), and the logic is kept.
+- An HB2xp67 delay cell sits ahead of the port buffer of the 22 outputs that had less than
+  10 ps of neighbour-clock hold at SS or FF in the ECO's plan (query_tready, refill_tready
+  and 20 grad_tdata bits). The smallest neighbour hold of any port went from +1.5 ps
+  (query_tready, FF) to +10.4 ps (grad_tdata[22], FF), and `make own` now wants 5 ps at
+  every port.
+- The Liberty models are completed from the block's own timing (`flow/complete_model.py`):
+  setup and hold carry the 5% derate share, and each output has an early clock-to-output
+  arc. No compared arc is optimistic at any corner, derated or not.
+- `make signoff` fails when any own script, bad case, views check or sign-off run fails.
+
+Nothing stands in signoff/pending. Every own script passes on the 1.1 database, `make
+own-bad` catches its eight broken inputs, and both views checks pass. What is still weak
+or unmet outside sign-off:
+
+- The Liberty arcs are exact at the SDC's 5 fF port load only. At other loads the
+  completed tables keep the slopes of write_timing_model's tables, and the early arc uses
+  the late transition tables. The views check compares nine arcs a corner, and the other
+  arcs rest on the generator alone.
+- query_tready and refill_tready keep a long wire between their port buffer and the pin
+  (18.9 fF and 15.8 fF in 1.1). Rerouted by the ECO, the query_tready wire is slower than
+  in 1.0, with a slew at the pin of 173.2 ps at SS (125.8 ps in 1.0), within the 320 ps
+  limit.
+- Figures can move by a few picoseconds from one machine to another, and the record
+  check's 2% holds them. On this machine, at 8 threads, run clean-3 rebuilt 1.0 with the
+  same setup and hold as run clean-2 (+47.7 ps at SS, +4.4 ps at FF).
 - Probes of the RTL against doc/interface.rst found behaviour that the frozen RTL keeps:
   refill has unbounded priority over queries, a late-resolving synchronizer on the error
   acknowledge could merge one event into a cleared level, and a fabric reset during a
