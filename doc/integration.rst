@@ -252,7 +252,9 @@ is asynchronous. Its path inside the block is bounded to 1250 ps and has no hold
 and the same holds for every path between the two clocks.
 
 Sign-off timed both modes at SS, TT and FF with the neighbour offset in place. The block
-met setup and hold everywhere (run clean-2).
+met setup and hold everywhere, in 1.0 (run clean-2) and in 1.1 (run clean-3). The output
+rows below are those of 1.0, and the ECO's delay cells raise the output hold and lower
+the output setup of the 22 touched ports.
 
 ==============================  ===========  ===========  ===========  ==========
 worst slack (ps)                SS           TT           FF           run
@@ -263,6 +265,9 @@ output hold, function           +33.2        +21.9        +13.0        clean-2
 output setup, function          +318.0       +404.2       +452.6       clean-2
 setup, shift                    +564.5       +763.0       +875.7       clean-2
 core_rst_n recovery             +874.8       +965.8       +1014.8      clean-2
+setup, function                 +47.8        +223.3       +300.4       1.1, clean-3
+hold, function and shift        +20.8        +14.1        +4.4         1.1, clean-3
+setup, shift                    +564.4       +763.0       +872.9       1.1, clean-3
 ==============================  ===========  ===========  ===========  ==========
 
 Port cells
@@ -526,7 +531,11 @@ Liberty         sse_engine_ss.lib,          ``flow/views.tcl``                  
                                             ``flow/complete_model.py``
 ==============  ==========================  ==================================  ==================================
 
-The equivalence checks compare the netlists with scan_en low, so they leave out the eight
+The views of 1.1 are written by the same scripts into the ECO's build folder
+(``build/flow/results/asap7/sse_engine/eco1``) and passed the same checks in run clean-3:
+sign-off of ``signoff/sse_engine_eco1.toml`` (DRC, LVS by traced metal, equivalence, gate
+simulation, parasitics) and the views check (abstract, DEF, netlist and models). The
+equivalence checks compare the netlists with scan_en low, so they leave out the eight
 scan outputs. The comparison with the RTL rests on random simulation for 202 of its
 39,762 compare points (run clean-2).
 

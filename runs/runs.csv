@@ -31,3 +31,8 @@ clean-2,detail_route,,,,0,0,,,
 clean-2,eco (one corner a session; nothing to repair),47.7,,4.4,,,,,
 clean-2,signoff (func and shift at SS TT FF; SIGNOFF PASS),47.7,0.0,4.4,0,0,11461.1,59.20,80443
 clean-2,release (signoff run --release; SIGNOFF PASS, figures equal to clean-2),47.7,0.0,4.4,0,0,11461.1,59.20,80443
+clean-3,detail_route (1.0 rebuilt from an empty build folder; figures as clean-2),,,,0,0,,,
+clean-3,eco (1.0 stage; nothing to repair),47.7,,4.4,,,,,
+clean-3-eco1,eco1 (22 delay cells; 7 loads moved; 115 nets rerouted),,,,,0,,,80465
+clean-3,signoff 1.0 (SIGNOFF PASS; record 17 of 17),47.7,0.0,4.4,0,0,11461.1,59.20,80443
+clean-3-eco1,signoff ECO 1 (SIGNOFF PASS; frozen and goals pass),47.8,0.0,4.4,0,0,11462.7,59.20,80465

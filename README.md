@@ -8,12 +8,14 @@ BF16 gradient for every item, the positive's gradient, and the query's LSE and l
 block `sse_engine` is one flat ASAP7 level with ten SRAM macros, built for 800 MHz at SS
 (0.63 V, 100 C).
 
-Release 1.0 is built from commit 4b04499, and the design is signed off. `make signoff`
-from a clean checkout of that commit (run clean-2) gave SIGNOFF PASS, and the release run
-`signoff run signoff/sse_engine.toml --release` on the same build gave SIGNOFF PASS with 29
-checks passed (lock and record included) and frozen, antenna, rebuilt, levels and faults
-not applicable. Its figures equal those of clean-2, which are in runs/signoff.csv. Only
-SIGNOFF PASS is signed off, and the installed `signoff` command is the tool that gives it.
+Release 1.1 is the one to integrate, and the design is signed off. It is release 1.0's
+database with ECO 1 (eco/eco1.tcl), built from commit 5d6bd1c. `make signoff` (run
+clean-3) gave SIGNOFF PASS on signoff/sse_engine.toml (1.0) and on
+signoff/sse_engine_eco1.toml (1.1), with every own script, bad case and both views checks
+passing, and `signoff run signoff/sse_engine_eco1.toml --release` on the same build gave
+SIGNOFF PASS. Release 1.0 (commit 4b04499, run clean-2) is the database that the ECO
+starts from, and `make` still rebuilds it. Only SIGNOFF PASS is signed off, and the
+installed `signoff` command is the tool that gives it.
 
 ![Floorplan of sse_engine: SRAMs named, cells coloured by top-level unit, pins by interface (run clean-2, drawn by flow/image.py)](runs/floorplan.png)
 
@@ -21,7 +23,8 @@ The specification is in [doc/plan.rst](doc/plan.rst) (arithmetic, pipeline, cloc
 floorplan, verification plan) and [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers, resets, concurrent requests). The review table is
 [doc/design_review.rst](doc/design_review.rst), and the notes for the chip team are in
-[doc/integration.rst](doc/integration.rst). The routed wiring of clean-2 is in runs/routed.png.
+[doc/integration.rst](doc/integration.rst). The routed wiring of clean-2 (1.0) is in runs/routed.png. ECO 1 changes it only around
+22 port buffers, so no new picture was drawn.
 
 The RTL is frozen at commit bfc9378. The core outline is fixed at 180.252 x 234.360 um
 (42,243.9 um2), the die at 182.412 x 236.520 um (43,144.1 um2); later RTL changes need a
@@ -29,29 +32,32 @@ reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Every figure comes from run clean-2 (runs/12_release.rst): `make signoff RECORD=--record`
-from a clean checkout of commit 4b04499 with build/ empty, which rebuilt the design from
-synthesis to GDS, ECO included, and ran the own scripts and the whole sign-off. Figures
-that rest on the typical-only fakeram Liberty are estimates.
+Every figure is that of release 1.1 from run clean-3 (runs/13_eco1.rst) unless the row
+names 1.0. Run clean-3 rebuilt 1.0 from an empty build folder to GDS, with the figures of
+run clean-2 (runs/12_release.rst), and `make signoff RECORD=--record` then ran ECO 1, its
+views, the own scripts and both sign-off configurations. Figures that rest on the
+typical-only fakeram Liberty are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1250 ps at SS | setup WNS func +47.7 ps SS, +221.0 ps TT, +300.3 ps FF; shift +564.5 ps SS, +763.0 ps TT, +875.7 ps FF; TNS 0 | sign-off |
-| hold | met at SS and FF, 10 ps uncertainty | +21.6 ps SS, +14.1 ps TT, +4.4 ps FF, both modes; TNS 0 | sign-off |
+| core clock | 1250 ps at SS | setup WNS func +47.8 ps SS, +223.3 ps TT, +300.4 ps FF; shift +564.4 ps SS, +763.0 ps TT, +872.9 ps FF; TNS 0 (1.0: +47.7 ps func SS) | sign-off |
+| hold | met at SS and FF, 10 ps uncertainty | +20.8 ps SS, +14.1 ps TT, +4.4 ps FF, both modes; TNS 0 (1.0: +21.6, +14.1, +4.4) | sign-off |
 | merge loop | closes with no exception | setup +183.4 ps at SS, +640.3 ps at FF; hold +94.0 ps at SS, +39.9 ps at FF | `make own` |
-| core clock insertion delay | 350 ps or less at SS | 232.3 to 282.7 ps at SS (mean 258.3), 147.5 to 188.6 ps at FF (mean 165.1) | `make own` |
-| port registers near the mean | 5% of the period | 953 port registers, mean 262.3 ps at SS (-17.0 to +24.4 ps off the mean), 170.8 ps at FF (-9.4 to +23.5); by interface at SS, query 264.5, refill 276.9, gradient 248.4 (FF 171.2, 184.1, 161.9); port skew 24.4 ps | `make own`, sign-off |
-| ports against the neighbours (R2-3) | setup and hold against 350 ps (SS) and 224 ps (FF) | all met; worst setup +90.7 ps (grad_tready, SS), worst hold +15.7 ps at SS and +1.5 ps at FF (query_tready) | `make own` |
-| slew and port buffers | Liberty and SDC limits, a buffer at each port | 0 slew or capacitance pins over (worst 296.8 ps at FF against 320); 0 ports without a buffer | sign-off |
-| static IR drop | 3% per rail | VDD 1.32% (9.27 mV), VSS 1.25% (8.78 mV) | sign-off |
-| hold buffers | reported by class | 1,841 (route-2: 7,899): ports 778, scan 552, other 462, SRAM 49; 187.9 um2 | `make own` |
+| core clock insertion delay | 350 ps or less at SS | 234.3 to 283.1 ps at SS (mean 259.1), 148.3 to 188.9 ps at FF (mean 165.7); 1.0: 232.3 to 282.7 ps at SS | `make own` |
+| port registers near the mean | 5% of the period | 953 port registers, mean 263.0 ps at SS (-17.2 to +24.0 ps off the mean), 171.4 ps at FF (-9.7 to +23.2); by interface at SS, query 265.4, refill 277.5, gradient 248.9 (FF 171.9, 184.6, 162.3); port skew 24.0 ps | `make own`, sign-off |
+| ports against the neighbours (R2-3) | setup against 350 ps (SS) and 224 ps (FF), hold with 5 ps to spare | all met; worst setup +90.8 ps (grad_tready, SS), worst hold +55.9 ps at SS and +10.4 ps at FF (grad_tdata[22]); 1.0: +15.7 ps at SS and +1.5 ps at FF (query_tready) | `make own` |
+| slew and port buffers | Liberty and SDC limits, a buffer at each port that drives only its port | 0 slew or capacitance pins over (worst 296.8 ps at FF against 320); 0 ports without a buffer; 126 of 126 output buffers drive only their port (1.0: 122) | sign-off, `make own` |
+| static IR drop | 3% per rail | VDD 1.32% (9.27 mV), VSS 1.26% (8.79 mV) | sign-off |
+| hold buffers | reported by class | 1,841 (route-2: 7,899): ports 778, scan 552, other 462, SRAM 49; 187.9 um2; and the ECO's 22 HB2xp67 on output paths | `make own` |
 | power | reported | 54.6 mW on the workload run (SRAMs 24.1, clock 10.5, leakage 1.5) | sign-off |
-| utilization | 54% at floorplan | 54.0% at floorplan, 59.20% routed (11,461.1 um2 of cells) | sign-off |
+| utilization | 54% at floorplan | 54.0% at floorplan, 59.20% routed (11,462.7 um2 of cells) | sign-off |
 | outline | height 1.3 times width, die at most 43,144.1 um2 | 180.252 x 234.360 um core (1.300), die 43,144.09 um2 | sign-off |
-| size | about 50,000 placed cells | 80,443 cells (GATHER_STREAMS = 1) | sign-off |
+| size | about 50,000 placed cells | 80,465 cells (GATHER_STREAMS = 1; 1.0: 80,443) | sign-off |
 | SLVT share | 32% or less | 12.4% of cells (9.9% of area) | `make own` |
-| routing, DRC, LVS | clean | 0 router violations, 486,301 um of wire, 777,680 vias; DRC, LVS, routing checks pass | sign-off |
-| clock tree | skew and slew within sign-off's limits | skew 50.4 ps, clock slew 34.7 ps at TT (limit 60) | sign-off |
+| routing, DRC, LVS | clean | 0 router violations, 486,377 um of wire, 777,872 vias; DRC, LVS, routing checks pass | sign-off |
+| clock tree | skew and slew within sign-off's limits | skew 48.8 ps, clock slew 34.7 ps at TT (limit 60) | sign-off |
+| ECO 1 against 1.0 | ports, logic, pins, pin order, outline, clock tree and placement kept | all kept; 22 cells added, 0 moved, removed or resized, 115 nets rerouted (goals 40, 0, 0, 400) | sign-off (frozen, goals) |
+| timing models | never optimistic against the block's derated timing | 27 arcs at SS, TT and FF: 0 optimistic, at most 0.1 ps pessimistic; the raw write_timing_model output fails with 44 misses | `make views-check`, `make views-check-bad` |
 | scan | 8 chains, no mixed clocks | 7 core chains (1,761 to 1,766 flops), 1 fabric chain (263), ordered by clock leaf; all eight shift in gate-level simulation | `make own` |
 | cycles a query, random draws | 600 or less at one stream | 514.4 | sign-off bench, workload run |
 | cycles a query, no conflicts | 520 or less at one stream | 514.4 | sign-off bench, workload run |
@@ -129,9 +135,13 @@ and Python 3.
 | `make sources` | regenerates signoff/power_sources.toml, the IR-drop sources of the bump array |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 
-On 8 threads a clean `make signoff` takes about three hours (run clean-2): two hours for the
-flow to GDS, of which detailed routing is 94 minutes at a peak of 30 GB, 24 minutes for the
-views, own scripts and bad cases, and 34 minutes for the sign-off run.
+On 8 threads a clean `make signoff` takes about four hours (run clean-3, `make -j 3
+signoff`). The 1.0 flow to GDS takes two hours, of which detailed routing is 86 minutes at
+a peak of 30 GB. ECO 1 takes 63 minutes, nearly all of it in the detailed route of the
+changed nets (51 minutes at a peak of 33 GB), since the router sweeps the whole die twice.
+The ECO's final database, GDS and views take about 5 minutes, the own scripts, bad cases
+and views checks about 17 minutes side by side, and the two sign-off runs about 40
+minutes side by side on 7 threads each.
 
 `.ci/run` installs what it needs and calls `make ci`. The last landed CI run took 20.7
 minutes on a clean checkout. The function checks (4 threads) and the flow (8 threads) run
