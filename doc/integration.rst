@@ -593,8 +593,9 @@ compare, the completion rests on the same measurement of the block, run over eve
 Open items
 ----------
 
-* The models need the margins above until they carry the OCV derate and separate early
-  tables (18 misses in the views check of run clean-2).
+* The completed model arcs are exact at the SDC's 5 fF port load. At other loads they keep
+  the slopes of write_timing_model's tables, and the early arcs reuse the late transition
+  tables.
 * The hand-off SDC holds the SS offset (91.7 ps in run clean-2). A top that times TT or
   FF from it gets a tighter budget than sign-off used at those corners (70.2 ps and
   58.9 ps).
