@@ -23,8 +23,8 @@ The specification is in [doc/plan.rst](doc/plan.rst) (arithmetic, pipeline, cloc
 floorplan, verification plan) and [doc/interface.rst](doc/interface.rst) (ports, formats,
 registers, resets, concurrent requests). The review table is
 [doc/design_review.rst](doc/design_review.rst), and the notes for the chip team are in
-[doc/integration.rst](doc/integration.rst). The routed wiring of clean-2 (1.0) is in runs/routed.png. ECO 1 changes it only around
-22 port buffers, so no new picture was drawn.
+[doc/integration.rst](doc/integration.rst). The routed wiring of 1.1 (run clean-3, drawn by flow/routed_image.py from the ECO's GDS) is
+in runs/routed_1_1.png, and that of 1.0 (run clean-2) in runs/routed.png.
 
 The RTL is frozen at commit bfc9378. The core outline is fixed at 180.252 x 234.360 um
 (42,243.9 um2), the die at 182.412 x 236.520 um (43,144.1 um2); later RTL changes need a
@@ -90,8 +90,8 @@ that build 1.0 are unchanged, so `make` still rebuilds the 1.0 database, and
 
 Nothing stands in signoff/pending. Every own script passes on the 1.1 database, `make
 own-bad` catches all ten of its broken inputs (seven in scripts/bad_cases.sh, the 1.0
-database for the port drive check and two broken netlists), and both views checks pass. What is still weak
-or unmet outside sign-off:
+database for the port drive check and two broken netlists), and both views checks pass.
+What is still weak or unmet outside sign-off:
 
 - The Liberty arcs are exact at the SDC's 5 fF port load only. At other loads the
   completed tables keep the slopes of write_timing_model's tables, and the early arc uses
