@@ -104,6 +104,9 @@ What is still weak or unmet outside sign-off:
 - Figures can move by a few picoseconds from one machine to another, and the record
   check's 2% holds them. On this machine, at 8 threads, run clean-3 rebuilt 1.0 with the
   same setup and hold as run clean-2 (+47.7 ps at SS, +4.4 ps at FF).
+- signoff/sse_engine_eco1.toml keeps placement with no `except` list. The new cells move
+  no cell of 1.0, so the frozen check finds no change for them, and an exception that
+  matches no change fails it.
 - Probes of the RTL against doc/interface.rst found behaviour that the frozen RTL keeps:
   refill has unbounded priority over queries, a late-resolving synchronizer on the error
   acknowledge could merge one event into a cleared level, and a fabric reset during a
