@@ -471,3 +471,20 @@ with one corner loaded (a throwaway script, not kept):
 The port buffers of query_tready and refill_tready stand far from their pins, so their
 port nets keep a long wire. The ECO rerouted the query_tready wire with more resistance,
 and its slew at the pin rose to 173.2 ps at SS, within the 320 ps limit.
+
+Release run
+-----------
+
+``signoff run signoff/sse_engine_eco1.toml --release -j 7`` on the build of run clean-3,
+with the ECO's rows of runs/signoff.csv in place, took 43 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 407 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sse_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Still open: the completed model arcs are exact at the 5 fF port load only, the rerouted
+query_tready port wire is slower than in 1.0 (within the slew limit), and the items that
+the README lists from 1.0.

@@ -36,3 +36,4 @@ clean-3,eco (1.0 stage; nothing to repair),47.7,,4.4,,,,,
 clean-3-eco1,eco1 (22 delay cells; 7 loads moved; 115 nets rerouted),,,,,0,,,80465
 clean-3,signoff 1.0 (SIGNOFF PASS; record 17 of 17),47.7,0.0,4.4,0,0,11461.1,59.20,80443
 clean-3-eco1,signoff ECO 1 (SIGNOFF PASS; frozen and goals pass),47.8,0.0,4.4,0,0,11462.7,59.20,80465
+clean-3-eco1,release (signoff run --release on sse_engine_eco1; SIGNOFF PASS, 30 checks),47.8,0.0,4.4,0,0,11462.7,59.20,80465

@@ -13,7 +13,8 @@ database with ECO 1 (eco/eco1.tcl), built from commit 5d6bd1c. `make signoff` (r
 clean-3) gave SIGNOFF PASS on signoff/sse_engine.toml (1.0) and on
 signoff/sse_engine_eco1.toml (1.1), with every own script, bad case and both views checks
 passing, and `signoff run signoff/sse_engine_eco1.toml --release` on the same build gave
-SIGNOFF PASS. Release 1.0 (commit 4b04499, run clean-2) is the database that the ECO
+SIGNOFF PASS with 30 checks passed (lock and record included) and antenna, rebuilt, levels
+and faults not applicable. Release 1.0 (commit 4b04499, run clean-2) is the database that the ECO
 starts from, and `make` still rebuilds it. Only SIGNOFF PASS is signed off, and the
 installed `signoff` command is the tool that gives it.
 
