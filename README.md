@@ -89,7 +89,7 @@ that build 1.0 are unchanged, so `make` still rebuilds the 1.0 database, and
   arc. No compared arc is optimistic at any corner, derated or not.
 - `make signoff` fails when any own script, bad case, views check or sign-off run fails.
 
-Nothing stands in signoff/pending. Every own script passes on the 1.1 database, `make
+Nothing stands in tb/pending, the one list of open items. Every own script passes on the 1.1 database, `make
 own-bad` catches all ten of its broken inputs (seven in scripts/bad_cases.sh, the 1.0
 database for the port drive check and two broken netlists), and both views checks pass.
 What is still weak or unmet outside sign-off:
