@@ -8,15 +8,16 @@ BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 ASAP7_USE_VT ?= LVT RVT SLVT
 NUM_CORES := 8
+FLOW_VARIANT ?= base
 
-RESULTS := $(BUILD)/results/asap7/sse_engine/base
-REPORTS := $(BUILD)/reports/asap7/sse_engine/base
-LOGS := $(BUILD)/logs/asap7/sse_engine/base
+RESULTS := $(BUILD)/results/asap7/sse_engine/$(FLOW_VARIANT)
+REPORTS := $(BUILD)/reports/asap7/sse_engine/$(FLOW_VARIANT)
+LOGS := $(BUILD)/logs/asap7/sse_engine/$(FLOW_VARIANT)
 STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
         report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check \
-        views-check-bad eco1 eco1-views clean FORCE
+        views-check-bad eco1 eco1-views clean g900-tree lef-check signoff-900 FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -36,7 +37,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)) PROJECT_ROOT=$(CURDIR) \
 	RTL_FILES="$(abspath $(RTL_FILES))" ASAP7_USE_VT="$(ASAP7_USE_VT)" NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE)"
+	DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=$(FLOW_VARIANT)
 
 $(STAMPS)/synth: FORCE
 	$(call write_stamp,$(RTL_FILES) flow/config.mk,$(DONT_USE) $(ASAP7_USE_VT) $(RTL_FILES))
@@ -168,24 +169,35 @@ $(eval $(call views,$(ECO_RESULTS),$(ECO_LOGS)))
 eco1: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
 eco1-views: $(ECO_VIEWS) eco1
 
-# the views of 1.1 against its routed block, with a last line that says PASS or FAIL
-views-check: $(ECO_VIEWS)
-	RESULTS_DIR=$(ECO_RESULTS) CHECK_OUT=$(BUILD)/views_check CHECK_THREADS=4 openroad -no_init -exit \
-		scripts/check_views.tcl > $(ECO_LOGS)/views_check.log 2>&1 \
-		|| { grep -E '^(MISS|ERROR)' $(ECO_LOGS)/views_check.log; tail -1 $(ECO_LOGS)/views_check.log; exit 1; }
-	@tail -1 $(ECO_LOGS)/views_check.log
+# The own scripts and the views check judge ECO 1's database in the 800 MHz build, and a
+# grade's own final database in its tree.
+ifeq ($(FLOW_VARIANT),base)
+CHECKED := $(ECO_RESULTS)
+CHECKED_LOGS := $(ECO_LOGS)
+else
+CHECKED := $(RESULTS)
+CHECKED_LOGS := $(LOGS)
+endif
+CHECKED_VIEWS := $(addprefix $(CHECKED)/,$(VIEW_FILES))
+
+# the views against their routed block, with a last line that says PASS or FAIL
+views-check: $(CHECKED_VIEWS)
+	RESULTS_DIR=$(CHECKED) CHECK_OUT=$(BUILD)/views_check CHECK_THREADS=4 openroad -no_init -exit \
+		scripts/check_views.tcl > $(CHECKED_LOGS)/views_check.log 2>&1 \
+		|| { grep -E '^(MISS|ERROR)' $(CHECKED_LOGS)/views_check.log; tail -1 $(CHECKED_LOGS)/views_check.log; exit 1; }
+	@tail -1 $(CHECKED_LOGS)/views_check.log
 
 # The raw models lack the derates and the early arcs, so they must fail the views check on
 # their model rows and nowhere else.
-views-check-bad: $(ECO_VIEWS)
-	-RESULTS_DIR=$(ECO_RESULTS) CHECK_OUT=$(BUILD)/views_check_raw CHECK_THREADS=4 \
-		CHECK_MODEL_SS=$(ECO_RESULTS)/sse_engine_ss_raw.lib CHECK_MODEL_TT=$(ECO_RESULTS)/sse_engine_tt_raw.lib \
-		CHECK_MODEL_FF=$(ECO_RESULTS)/sse_engine_ff_raw.lib openroad -no_init -exit scripts/check_views.tcl \
-		> $(ECO_LOGS)/views_check_raw.log 2>&1
-	tail -1 $(ECO_LOGS)/views_check_raw.log | grep '^FAIL  hand-off views'
-	! grep -E '^MISS  .*(could not run|session failed|no record|no figure)' $(ECO_LOGS)/views_check_raw.log
-	grep -q '^MISS  ss grad_tdata\[0\] clock to output, min, block at' $(ECO_LOGS)/views_check_raw.log
-	grep -q '^MISS  ss query_tdata\[0\] setup, block at' $(ECO_LOGS)/views_check_raw.log
+views-check-bad: $(CHECKED_VIEWS)
+	-RESULTS_DIR=$(CHECKED) CHECK_OUT=$(BUILD)/views_check_raw CHECK_THREADS=4 \
+		CHECK_MODEL_SS=$(CHECKED)/sse_engine_ss_raw.lib CHECK_MODEL_TT=$(CHECKED)/sse_engine_tt_raw.lib \
+		CHECK_MODEL_FF=$(CHECKED)/sse_engine_ff_raw.lib openroad -no_init -exit scripts/check_views.tcl \
+		> $(CHECKED_LOGS)/views_check_raw.log 2>&1
+	tail -1 $(CHECKED_LOGS)/views_check_raw.log | grep '^FAIL  hand-off views'
+	! grep -E '^MISS  .*(could not run|session failed|no record|no figure)' $(CHECKED_LOGS)/views_check_raw.log
+	grep -q '^MISS  ss grad_tdata\[0\] clock to output, min, block at' $(CHECKED_LOGS)/views_check_raw.log
+	grep -q '^MISS  ss query_tdata\[0\] setup, block at' $(CHECKED_LOGS)/views_check_raw.log
 
 floorplan: pdn
 place: detail_place
@@ -223,13 +235,13 @@ check: $(RESULTS)/3_4_detail_place.odb
 clean:
 	rm -rf $(BUILD)
 
-# own sign-off scripts on the routed design of the ECO
+# own sign-off scripts on the routed design
 # Each writes a log with a last line that says PASS or FAIL; a miss does not stop the others.
 OWN := build/own
 OWN_STA := clock_insertion:ss clock_insertion:ff merge_loop:ss merge_loop:ff cell_share:ss
-OWN_DB := STA_DB=$(ECO_RESULTS)/6_final.odb STA_SPEF=$(ECO_RESULTS)/6_final.spef
+OWN_DB := STA_DB=$(CHECKED)/6_final.odb STA_SPEF=$(CHECKED)/6_final.spef
 
-own: $(ECO_RESULTS)/6_final.odb
+own: $(CHECKED)/6_final.odb
 	@mkdir -p $(OWN)
 	@rm -f $(OWN)/summary.txt
 	@for item in $(OWN_STA); do \
@@ -240,31 +252,45 @@ own: $(ECO_RESULTS)/6_final.odb
 	done
 	@$(OWN_DB) openroad -no_init -exit scripts/port_drive.tcl > $(OWN)/port_drive.log 2>&1; \
 		echo "port_drive: exit $$? | $$(tail -1 $(OWN)/port_drive.log)" >> $(OWN)/summary.txt
-	@CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
+	@CHECK_DB=$(CHECKED)/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN)/check_floorplan.log 2>&1; \
 		echo "check_floorplan: exit $$? | $$(tail -1 $(OWN)/check_floorplan.log)" >> $(OWN)/summary.txt
-	@HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_OUT=$(OWN)/hold_buffers.txt openroad -no_init -threads 4 -exit \
+	@HOLD_DB=$(CHECKED)/6_final.odb HOLD_OUT=$(OWN)/hold_buffers.txt openroad -no_init -threads 4 -exit \
 		scripts/hold_buffers.tcl > $(OWN)/hold_buffers.log 2>&1; \
 		echo "hold_buffers: exit $$? | $$(tail -1 $(OWN)/hold_buffers.log)" >> $(OWN)/summary.txt
 	@for script in scan_shift reset_x; do \
-		SIM_NETLIST=$(ECO_RESULTS)/6_final.v python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
+		SIM_NETLIST=$(CHECKED)/6_final.v python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
 		echo "$$script: exit $$? | $$(tail -1 $(OWN)/$$script.log)" >> $(OWN)/summary.txt; \
 	done
 	@cat $(OWN)/summary.txt
 	@! grep -v ': exit 0 |' $(OWN)/summary.txt > /dev/null
 
-# the own scripts on broken inputs, where each must fail; the 1.0 database is the broken input
-# of the port drive check, since four of its output buffers also drive logic
-own-bad: $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb
+# the own scripts on broken inputs, where each must fail
+# The broken input of the port drive check is the 1.0 database, where four output buffers also
+# drive logic, and in a grade a copy of its own where grad_tvalid's buffer does.
+ifeq ($(FLOW_VARIANT),base)
+PORT_DRIVE_BAD := $(RESULTS)/6_final.odb
+PORT_DRIVE_SHARED := grad_tlast grad_tvalid query_tready refill_tready
+else
+PORT_DRIVE_BAD := $(OWN)/bad/shared.odb
+PORT_DRIVE_SHARED := grad_tvalid
+endif
+
+$(OWN)/bad/shared.odb: $(CHECKED)/6_final.odb scripts/bad_case_edit.tcl
+	@mkdir -p $(OWN)/bad
+	BAD_CASE=shared BAD_DB=$@ STA_DB=$< openroad -no_init -exit scripts/bad_case_edit.tcl > $(OWN)/bad/edit_shared.log 2>&1 \
+		|| { tail -5 $(OWN)/bad/edit_shared.log; exit 1; }
+
+own-bad: $(CHECKED)/6_final.odb $(PORT_DRIVE_BAD)
 	$(OWN_DB) scripts/bad_cases.sh
 	@mkdir -p $(OWN)/bad
-	STA_DB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/port_drive.tcl > $(OWN)/bad/port_drive.log 2>&1; \
+	STA_DB=$(PORT_DRIVE_BAD) openroad -no_init -exit scripts/port_drive.tcl > $(OWN)/bad/port_drive.log 2>&1; \
 		status=$$?; grep MISS $(OWN)/bad/port_drive.log; test $$status -ne 0 \
-		&& grep -qx 'MISS  output buffers that drive only their port: .*, also driving logic: grad_tlast grad_tvalid query_tready refill_tready' \
+		&& grep -qx 'MISS  output buffers that drive only their port: .*, also driving logic: $(PORT_DRIVE_SHARED)' \
 			$(OWN)/bad/port_drive.log \
 		&& test "$$(grep -c '^MISS' $(OWN)/bad/port_drive.log)" -eq 1
-	python3 scripts/break_netlist.py --netlist $(ECO_RESULTS)/6_final.v --swap-si 3 --output $(OWN)/bad/swap_si.v
+	python3 scripts/break_netlist.py --netlist $(CHECKED)/6_final.v --swap-si 3 --output $(OWN)/bad/swap_si.v
 	! python3 scripts/scan_shift.py --netlist $(OWN)/bad/swap_si.v --out $(OWN)/bad/scan_shift
-	python3 scripts/break_netlist.py --netlist $(ECO_RESULTS)/6_final.v --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
+	python3 scripts/break_netlist.py --netlist $(CHECKED)/6_final.v --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
 	! python3 scripts/reset_x.py --netlist $(OWN)/bad/drop_reset.v --out $(OWN)/bad/reset_x
 
 # The whole sign-off: the own scripts, their broken inputs and the views checks, then the
@@ -295,6 +321,7 @@ ci:
 ci-function:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	python3 scripts/grade_files.py --check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/function
 
 # The checks of the placed design run side by side once placement is done.
@@ -312,3 +339,37 @@ ci-floorplan:
 
 ci-early:
 	$(SIGNOFF) --early $(RESULTS)/3_4_detail_place.odb -j 8 --out $(CI)/early
+
+# The 900 MHz grade
+# It builds in a tree of its own, build/g900/root, of links to the committed files with those of
+# g900/ in their place. The flow's scripts then run unchanged on the grade's constraints and
+# settings, and every result lands in build/g900.
+G900_TREE := build/g900/root
+
+g900-tree: FORCE
+	scripts/grade_tree.sh g900 $(G900_TREE)
+
+G900_MAKE := $(MAKE) --no-print-directory -C $(G900_TREE) FLOW_VARIANT=g900
+
+g900-%: g900-tree
+	$(G900_MAKE) $*
+
+# The grade keeps 1.1's outline and pins, supply straps included, so its abstract must equal
+# the pin table of 1.1's (run clean-3).
+lef-check: $(CHECKED)/sse_engine.lef
+	python3 scripts/lef_pins.py compare $< runs/lef_pins_1_1.txt
+
+# The grade's whole sign-off, from a clean checkout: the build and views, the own scripts with
+# their broken inputs, both views checks and the pin check in the tree, then the command.
+SIGNOFF_900 := signoff run signoff/sse_engine_900.toml
+
+signoff-900: g900-tree
+	python3 scripts/grade_files.py --check
+	$(G900_MAKE) gds views
+	@status=0; \
+	$(G900_MAKE) -k -j 4 own own-bad views-check views-check-bad lef-check || status=1; \
+	mkdir -p build/g900/signoff_logs; \
+	$(SIGNOFF_900) -j 7 $(RECORD) > build/g900/signoff_logs/sse_engine_900.log 2>&1; result=$$?; \
+	tail -40 build/g900/signoff_logs/sse_engine_900.log; \
+	echo "own, bad cases, views and pin checks: $$status; sign-off of the grade: exit $$result"; \
+	test $$status -eq 0 && test $$result -eq 0

@@ -216,6 +216,28 @@ proc remove_port_buffer {} {
     return [llength $loads]
 }
 
+# shared
+# The internal loads of grad_tvalid move from the net ahead of its port buffer onto the port's
+# own net, as insert_buffer leaves them when nothing moves them back.
+proc share_port_buffer {} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm grad_tvalid] getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    if {![string match port_buffer_* [$buffer getName]]} {
+        error "grad_tvalid is driven by [$buffer getName], not a port buffer"
+    }
+    set inside [[$buffer findITerm A] getNet]
+    set loads [lmap iterm [$inside getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $buffer ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+        error "grad_tvalid has no internal load"
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    return [llength $loads]
+}
+
 switch $case {
     clock {
         read_database
@@ -235,8 +257,12 @@ switch $case {
         read_database
         puts "ahb_haddr\[0\] meets [remove_port_buffer] pins directly"
     }
+    shared {
+        read_database
+        puts "grad_tvalid's port net takes [share_port_buffer] internal loads"
+    }
     default {
-        error "BAD_CASE must be clock, slvt, loop or port"
+        error "BAD_CASE must be clock, slvt, loop, port or shared"
     }
 }
 file mkdir [file dirname $target]

@@ -1,5 +1,4 @@
-# Sign-off settings shared by sse_engine and its ECOs
-design = "design.json"
+# Sign-off settings shared by sse_engine, its ECOs and its grades
 patience = 4
 
 [[macro]]
@@ -7,14 +6,6 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [power]
 mode = "func"
