@@ -17,7 +17,7 @@ STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
         report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check \
-        views-check-bad eco1 eco1-views clean g900-tree lef-check signoff-900 FORCE
+        views-check-bad eco1 eco1-views clean g900-tree lef-check signoff-900 worst-paths FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -263,6 +263,13 @@ own: $(CHECKED)/6_final.odb
 	done
 	@cat $(OWN)/summary.txt
 	@! grep -v ': exit 0 |' $(OWN)/summary.txt > /dev/null
+
+# worst setup paths at SS by class, with WORST_PERIOD_PS=1111 to project 1.1's onto the grade
+worst-paths: $(CHECKED)/6_final.odb
+	@mkdir -p $(BUILD)/worst_paths
+	$(OWN_DB) STA_CORNER=ss WORST_OUT=$(BUILD)/worst_paths openroad -no_init -threads 4 -exit scripts/worst_paths.tcl \
+		> $(BUILD)/worst_paths/worst_paths.log 2>&1 || { tail -5 $(BUILD)/worst_paths/worst_paths.log; exit 1; }
+	@tail -1 $(BUILD)/worst_paths/worst_paths.log
 
 # the own scripts on broken inputs, where each must fail
 # The broken input of the port drive check is the 1.0 database, where four output buffers also
