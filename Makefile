@@ -69,11 +69,14 @@ $(2): $(STAMPS)/$(1)
 $(1): $(2)
 endef
 
-$(eval $(call stage,floorplan,$(RESULTS)/2_1_floorplan.odb,synth,$(RESULTS)/1_2_yosys.v,$(PHYSICAL) flow/pins.tcl))
+# A grade places its pins from the table of 1.1's abstract, which then counts as an input.
+PIN_TABLE := $(if $(filter base,$(FLOW_VARIANT)),,runs/lef_pins_1_1.txt)
+
+$(eval $(call stage,floorplan,$(RESULTS)/2_1_floorplan.odb,synth,$(RESULTS)/1_2_yosys.v,$(PHYSICAL) flow/pins.tcl $(PIN_TABLE)))
 $(eval $(call stage,scan_insert,$(RESULTS)/2_2_scan.odb,floorplan,$(RESULTS)/2_1_floorplan.odb,$(PHYSICAL)))
 $(eval $(call stage,tapcell,$(RESULTS)/2_3_tapcell.odb,scan_insert,$(RESULTS)/2_2_scan.odb,$(PHYSICAL)))
 $(eval $(call stage,pdn,$(RESULTS)/2_4_pdn.odb,tapcell,$(RESULTS)/2_3_tapcell.odb,$(PHYSICAL) flow/bumps.tcl))
-$(eval $(call stage,global_place,$(RESULTS)/3_1_global_place.odb,pdn,$(RESULTS)/2_4_pdn.odb,$(TIMED) flow/pins.tcl flow/port_buffers.tcl))
+$(eval $(call stage,global_place,$(RESULTS)/3_1_global_place.odb,pdn,$(RESULTS)/2_4_pdn.odb,$(TIMED) flow/pins.tcl flow/port_buffers.tcl $(PIN_TABLE)))
 $(eval $(call stage,scan_stitch,$(RESULTS)/3_2_scan_stitch.odb,global_place,$(RESULTS)/3_1_global_place.odb,$(TIMED) flow/port_buffers.tcl))
 $(eval $(call stage,resize,$(RESULTS)/3_3_resize.odb,scan_stitch,$(RESULTS)/3_2_scan_stitch.odb,$(TIMED)))
 $(eval $(call stage,detail_place,$(RESULTS)/3_4_detail_place.odb,resize,$(RESULTS)/3_3_resize.odb,$(PHYSICAL)))

@@ -416,6 +416,37 @@ tree spans 62 ps at a mean near 260 ps (run signoff-1), and moving it would take
 the tree short and meets all three conditions: the cap, the port registers' spread, and
 the neighbours' setup and hold.
 
+900 MHz grade
+~~~~~~~~~~~~~
+
+The grade is the same block, outline and pins closed at 1111 ps at SS, so that a chip can
+take either grade in the same place. Only the budgets that follow the core period change:
+
+==============================  ======================  ======================
+item                            800 MHz (1.1)           900 MHz grade
+==============================  ======================  ======================
+core_clk period                 1250 ps                 1111 ps
+crossings and core_rst_n        at most 1250 ps         at most 1111 ps
+port register arrival           62.5 ps of the mean     55.6 ps of the mean
+stage for logic and wire        about 1,060 ps          about 920 ps
+==============================  ======================  ======================
+
+The port budgets stay as they are, because they come from the neighbours'
+clock-to-output and wires, and so do the neighbours' latencies, the insertion cap, the
+uncertainties, the SLVT share and the IR-drop limit. Clock-to-output, setup, the 40 ps
+uncertainty and the clock's derate do not shrink with the period. The stage is therefore
+1111 - 190 + 7, about 920 ps, and not the 950 ps that scaling the whole 800 MHz stage
+would give (DR-18). Each path of 1.1 keeps its slack less 139 ps, which is how the grade's
+first placement was judged (runs/14_g900.rst). On 1.1 the dot product's FP32 adder
+(+47.8 ps), the pending-flag update of the logit buffer (+49.0 ps) and grad_tready
+against the gradient writer's clock (+90.8 ps) projected to -91, -90 and -48 ps.
+
+The grade starts from the frozen RTL and the 800 MHz floorplan. Its synthesis maps for
+delay at 1111 ps, since the stock mapping left the FP32 adder's carry as a chain of MAJ
+cells. Its output port buffers drive only their port from the start, which ECO 1 mended
+in 1.1. The constraints of both modes differ from the 800 MHz ones only in the core
+period and the one-period bounds.
+
 Floorplan
 ---------
 

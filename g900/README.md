@@ -9,6 +9,7 @@ and the 800 MHz builds never see these files.
 | constraints/func.sdc, constraints/shift.sdc | core period and one-period bounds at 1111 ps, written by `scripts/grade_files.py` |
 | design.json | core_clk at 1.111 ns for sign-off, written by `scripts/grade_files.py` |
 | flow/config.mk | synthesis maps for delay at 1111 ps |
+| flow/pins.tcl | every signal pin where 1.1 has it, from runs/lef_pins_1_1.txt |
 | flow/port_buffers.tcl | each output's port buffer drives its port alone |
 
 A file here reaches the 800 MHz file it extends through the link `base` at the tree's root.
