@@ -242,7 +242,8 @@ clean:
 # Each writes a log with a last line that says PASS or FAIL; a miss does not stop the others.
 OWN := build/own
 OWN_STA := clock_insertion:ss clock_insertion:ff merge_loop:ss merge_loop:ff cell_share:ss
-OWN_DB := STA_DB=$(CHECKED)/6_final.odb STA_SPEF=$(CHECKED)/6_final.spef
+OWN_DB := STA_DB=$(CHECKED)/6_final.odb STA_SPEF=$(CHECKED)/6_final.spef SCAN_CHAINS=$(REPORTS)/scan_chains_cts.txt \
+	PLACED_DB=$(RESULTS)/3_4_detail_place.odb
 
 own: $(CHECKED)/6_final.odb
 	@mkdir -p $(OWN)
@@ -261,7 +262,7 @@ own: $(CHECKED)/6_final.odb
 		scripts/hold_buffers.tcl > $(OWN)/hold_buffers.log 2>&1; \
 		echo "hold_buffers: exit $$? | $$(tail -1 $(OWN)/hold_buffers.log)" >> $(OWN)/summary.txt
 	@for script in scan_shift reset_x; do \
-		SIM_NETLIST=$(CHECKED)/6_final.v python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
+		$(OWN_DB) SIM_NETLIST=$(CHECKED)/6_final.v python3 scripts/$$script.py --out $(OWN)/$$script > $(OWN)/$$script.log 2>&1; \
 		echo "$$script: exit $$? | $$(tail -1 $(OWN)/$$script.log)" >> $(OWN)/summary.txt; \
 	done
 	@cat $(OWN)/summary.txt
@@ -299,7 +300,7 @@ own-bad: $(CHECKED)/6_final.odb $(PORT_DRIVE_BAD)
 			$(OWN)/bad/port_drive.log \
 		&& test "$$(grep -c '^MISS' $(OWN)/bad/port_drive.log)" -eq 1
 	python3 scripts/break_netlist.py --netlist $(CHECKED)/6_final.v --swap-si 3 --output $(OWN)/bad/swap_si.v
-	! python3 scripts/scan_shift.py --netlist $(OWN)/bad/swap_si.v --out $(OWN)/bad/scan_shift
+	! $(OWN_DB) python3 scripts/scan_shift.py --netlist $(OWN)/bad/swap_si.v --out $(OWN)/bad/scan_shift
 	python3 scripts/break_netlist.py --netlist $(CHECKED)/6_final.v --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
 	! python3 scripts/reset_x.py --netlist $(OWN)/bad/drop_reset.v --out $(OWN)/bad/reset_x
 

@@ -89,7 +89,7 @@ fi
 
 # no hold repair yet
 expect hold_placed scripts/hold_buffers.tcl "hold buffers" \
-    HOLD_DB=build/flow/results/asap7/sse_engine/base/3_4_detail_place.odb HOLD_OUT="$out/hold_placed.txt"
+    HOLD_DB="${PLACED_DB:-build/flow/results/asap7/sse_engine/base/3_4_detail_place.odb}" HOLD_OUT="$out/hold_placed.txt"
 
 if [ $missed -ne 0 ]; then
     echo "FAIL  $missed of $((caught + missed)) bad cases not caught"
