@@ -102,6 +102,25 @@ R2-4   Two errors in consecutive core cycles make  serious   Each error is held 
        even count leaves no change.                          acknowledged it.                    phases)
 =====  ==========================================  ========  ==================================  ==============================
 
+Review of the 900 MHz grade
+---------------------------
+
+=====  ==========================================  ========  ==================================  ==============================
+id     failing case                                severity  fix                                 covered by
+=====  ==========================================  ========  ==================================  ==============================
+DR-18  The stage budget of about 950 ps scaled     serious   The grade's stage is about 920 ps   1.1's paths beside their
+       clock-to-output, setup and the 40 ps                  (1111 - 190 + 7), and each path is  projected slack
+       uncertainty with the period. They do not              budgeted at its 1.1 slack less      (runs/g900_paths_1_1.txt,
+       shrink, so a retimed stage of 940 ps                  139 ps.                             scripts/worst_paths.tcl), and
+       would miss by 12 to 19 ps at SS.                                                          the grade's first placement and
+                                                                                                 global route (trial 1)
+DR-19  Letting the grid change would move the M8   serious   M8, M9 and the supply pins keep     ``make lef-check``: the grade's
+       and M9 straps, which are the supply pins              1.1's geometry, and the grid may    abstract against 1.1's pin
+       where the bumps land, and break the                   change on M1 to M7 only. Signal     table, supply straps included
+       drop-in.                                              pins are placed from 1.1's table.   (scripts/lef_pins.py, seen to
+                                                                                                 fail on a moved pin and strap)
+=====  ==========================================  ========  ==================================  ==============================
+
 Architecture changes
 --------------------
 

@@ -37,3 +37,8 @@ clean-3-eco1,eco1 (22 delay cells; 7 loads moved; 115 nets rerouted),,,,,0,,,804
 clean-3,signoff 1.0 (SIGNOFF PASS; record 17 of 17),47.7,0.0,4.4,0,0,11461.1,59.20,80443
 clean-3-eco1,signoff ECO 1 (SIGNOFF PASS; frozen and goals pass),47.8,0.0,4.4,0,0,11462.7,59.20,80465
 clean-3-eco1,release (signoff run --release on sse_engine_eco1; SIGNOFF PASS, 30 checks),47.8,0.0,4.4,0,0,11462.7,59.20,80465
+g900-t1,synth (900 MHz grade; delay mapping at 1111 ps; speed script 74068 cells),,,,,,,,72961
+g900-t1,resize (1111 ps; placement estimate; -615.7 before repair),0.4,,,,,,,
+g900-t1,cts,12.1,0.0,6.6,,not routed,11411.9,58.6,79143
+g900-t1,global_route,5.3,0.0,10.1,0,not routed,11470.5,58.7,79549
+g900-1,global_route (pins from the pin placer: 879 differ from 1.1; stopped in detailed route),5.8,0.0,10.0,0,not routed,11484.1,58.8,79582

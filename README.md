@@ -139,6 +139,11 @@ and Python 3.
 | `make report check image` | placed timing and power, the floorplan and scan check, and the layout pictures |
 | `make sources` | regenerates signoff/power_sources.toml, the IR-drop sources of the bump array |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
+| `make g900-TARGET` | any flow target above for the 900 MHz grade, in its tree build/g900/root with the files of g900/ in place of the 800 MHz ones (for example `make g900-place`, `make g900-views`, `make g900-own`) |
+| `make signoff-900` | the grade's whole sign-off from a clean checkout: its flow to GDS and views, the own scripts, their broken inputs, both views checks and the pin check in its tree, then `signoff run` in full on signoff/sse_engine_900.toml; it fails if any of them fails (`RECORD=--record` renews the grade's rows of runs/signoff.csv) |
+| `make lef-check` | the abstract of the judged database against 1.1's pin table (runs/lef_pins_1_1.txt), signal pins and supply straps (in the grade's tree: `make g900-lef-check`) |
+| `make worst-paths` | the worst setup paths at SS by class (scripts/worst_paths.tcl); `WORST_PERIOD_PS=1111` projects 1.1's onto the grade |
+| `python3 scripts/grade_files.py` | regenerates the grade's constraints and design description from the 800 MHz ones (`--check` in CI) |
 
 On 8 threads a clean `make signoff` takes about four hours (run clean-3, `make -j 3
 signoff`). The 1.0 flow to GDS takes two hours, of which detailed routing is 86 minutes at
