@@ -299,7 +299,7 @@ own-bad: $(CHECKED)/6_final.odb $(PORT_DRIVE_BAD)
 		&& grep -qx 'MISS  output buffers that drive only their port: .*, also driving logic: $(PORT_DRIVE_SHARED)' \
 			$(OWN)/bad/port_drive.log \
 		&& test "$$(grep -c '^MISS' $(OWN)/bad/port_drive.log)" -eq 1
-	python3 scripts/break_netlist.py --netlist $(CHECKED)/6_final.v --swap-si 3 --output $(OWN)/bad/swap_si.v
+	$(OWN_DB) python3 scripts/break_netlist.py --netlist $(CHECKED)/6_final.v --swap-si 3 --output $(OWN)/bad/swap_si.v
 	! $(OWN_DB) python3 scripts/scan_shift.py --netlist $(OWN)/bad/swap_si.v --out $(OWN)/bad/scan_shift
 	python3 scripts/break_netlist.py --netlist $(CHECKED)/6_final.v --drop-reset u_query_in.query_tready --output $(OWN)/bad/drop_reset.v
 	! python3 scripts/reset_x.py --netlist $(OWN)/bad/drop_reset.v --out $(OWN)/bad/reset_x

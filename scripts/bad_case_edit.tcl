@@ -22,7 +22,8 @@ proc swap {inst replacement} {
 # clock
 # Every clock buffer of a register fed by a core_clk input port goes to the weakest hold buffer,
 # so those registers clock late against the neighbours, and every register that drives a
-# core_clk output port moves three levels up its clock tree, so that it clocks early.
+# core_clk output port moves onto the root net of its clock tree, ahead of every buffer, so that
+# it clocks early.
 proc port_registers {} {
     set block [ord::get_db_block]
     set found {}
@@ -96,7 +97,7 @@ proc early_output_clocks {} {
     foreach register [output_registers] {
         set clock_pin [$register findITerm CLK]
         set net [$clock_pin getNet]
-        for {set level 0} {$level < 3} {incr level} {
+        while 1 {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
                 break
@@ -243,7 +244,7 @@ switch $case {
         read_database
         set buffers [weaken_port_clocks]
         puts "[llength $buffers] clock buffers on HB1xp67: $buffers"
-        puts "[early_output_clocks] output registers moved three levels up their clock tree"
+        puts "[early_output_clocks] output registers moved onto the root net of their clock tree"
     }
     slvt {
         read_database

@@ -263,6 +263,10 @@ verdict [expr {$seen == [llength $scan_flops]}] "$seen of [llength $scan_flops] 
 
 # routing layers
 set config [read [open flow/config.mk]]
+# A grade's settings include the 800 MHz ones, which then count as well.
+foreach {line included} [regexp -all -inline -line {^include \$\(PROJECT_ROOT\)/(\S+)$} $config] {
+    append config [read [open $included]]
+}
 set settings [read [open flow/settings.tcl]]
 verdict [expr {[regexp {MIN_ROUTING_LAYER\s*=\s*M2\s} $config] && [regexp {MAX_ROUTING_LAYER\s*=\s*M7\s} $config]}] \
     "ORFS routing layers M2 to M7"
