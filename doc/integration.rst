@@ -590,6 +590,42 @@ ahb_hrdata[0] clock to output, early      194.6   194.7   142.2   142.2   112.8 
 The top needs no margin of its own for the models. For an arc that the check does not
 compare, the completion rests on the same measurement of the block, run over every port.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is the same block closed at 1111 ps at SS, so a chip can place either
+grade in the same spot. Its abstract equals 1.1's, supply straps included: every signal
+pin has 1.1's layer and rectangle, and the M8 and M9 straps that carry VDD and VSS are
+unchanged (``make lef-check`` in run clean-4, 899 pins and 979 shapes). The pins above
+therefore hold for the grade too. The grade's views are written by the same scripts into
+``build/g900/flow/results/asap7/sse_engine/g900`` and carry the same file names.
+
+Both grades define the cell ``sse_engine``, so a top links the Liberty, netlist and GDS
+of one grade for all its copies, and times core_clk at 1250 ps with 1.1's views or at
+1111 ps with the grade's. The port budgets, the neighbours' latencies and the fabric
+clock are those of 1.1. The hand-off SDC of the grade differs from 1.1's in the core
+period and the one-period bounds only, and it carries the grade's own neighbour offset.
+
+The grade's tree comes out a few picoseconds earlier than 1.1's (run clean-4, from
+``make g900-own``, in ps):
+
+===============================  ======  ======================  ===============
+sinks                            corner  min, mean, max (ps)     run
+===============================  ======  ======================  ===============
+core_clk, 12,362 registers       SS      224.8, 256.1, 286.6     grade, clean-4
+core_clk, 12,362 registers       FF      145.0, 163.8, 195.2     grade, clean-4
+core_clk, 953 port registers     SS      224.8, 262.4, 286.6     grade, clean-4
+core_clk, 953 port registers     FF      145.4, 172.4, 195.2     grade, clean-4
+core_clk, 10 SRAM clock pins     SS      205.7, 228.0, 247.3     grade, clean-4
+core_clk, 10 SRAM clock pins     FF      130.8, 146.9, 162.7     grade, clean-4
+===============================  ======  ======================  ===============
+
+The port registers lie 31.3 ps before to 30.5 ps after the register mean at SS and 18.3 ps
+before to 31.4 ps after it at FF, within the grade's 55.6 ps. Against the neighbours'
+clocks the worst input setup is grad_tready at SS (+21.2 ps) and the worst output hold is
+grad_tdata[46] at FF (+30.0 ps). The grade's output buffers drive only their port from
+placement on (``scripts/port_drive.tcl``: 126 of 126).
+
 Open items
 ----------
 

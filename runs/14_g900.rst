@@ -103,7 +103,8 @@ g900-1's global-route database differed from 1.1's pin table in 879 pins. The gr
 places every signal pin at the layer and rectangle of 1.1's abstract
 (``g900/flow/pins.tcl``, from ``runs/lef_pins_1_1.txt``), and the floorplan and global
 placement stages take the table as an input. At the power grid stage of the next build
-(run g900-2) the abstract equals the table:
+(run g900-2, stopped after placement to start the clean build below) the abstract equals
+the table:
 
 .. code-block:: text
 
@@ -113,3 +114,92 @@ placement stages take the table as an input. At the power grid stage of the next
 ``scripts/lef_pins.py`` was seen to fail on copies of 1.1's abstract with a signal pin
 moved by one track, a VDD strap on M9 moved by 0.144 um, a pin removed, and a truncated
 and a garbled file.
+
+Clean build (run clean-4)
+-------------------------
+
+``make signoff-900 RECORD=--record`` ran on a clean checkout of commit a7d0b24 with an
+empty build folder, on 8 threads, and took 217 minutes: synthesis 2, the stages to
+detailed placement 4, the tree 5, global route 8, detailed route 77, the ECO stage 61,
+finish, GDS and views about 10, the own scripts and checks about 20, and sign-off 35.
+
+The ECO stage found 12 slew pins and a hold of -1.9 ps at one corner. It added 83 hold
+buffers, moved 189 cells and routed 589 nets again, and its detailed route swept the
+whole die (55 minutes). The 12 slew pins were not mended (see below).
+
+Sign-off of ``signoff/sse_engine_900.toml`` gave SIGNOFF FAIL with 24 checks passed and
+bench, power, ir and electrical failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 333 s
+           fail slew/func/FF: 12 pins over; worst u_sampler.fifo_slot[7][5]$_DFFE_PP_/SE 0.3309 ns (at most 0.32)
+   FAIL  bench        13 of 14 items passed, 1028 s
+           fail clock/fabric_clk: period_ns is 2.5; the runs applied 2.23 ns
+   FAIL  power        3 of 4 items passed, 1188 s
+           fail period/fabric_clk: the workload test=workload runs fabric_clk at 2.23 ns, and the mode func signs it off at 2.5 ns
+   ERROR ir           0 of 1 items passed, 1188 s
+   SIGNOFF FAIL sse_engine_900 (not signed off): 24 passed; failed: bench, power, ir, electrical
+
+- The slew misses are the scan-enable pins of one sampler FIFO row, 3% over the limit at
+  FF. The flow's last repair_design ran on estimated wires, and the ECO stage's on the
+  extracted ones left them. They need one more ECO round on the routed database.
+- The locked testbench derives fabric_clk from the core period (2.0037 times it), so at
+  1.111 ns it runs fabric_clk at 2.23 ns, and no run can apply the grade's 2.5 ns with
+  core_clk at 1.111 ns. The testbench is locked for this grade. Power, and IR drop with
+  it, need a workload run with both clocks at the func mode's periods, so they stay
+  unjudged for the same cause.
+
+All five items stand in ``tb/pending``. Sign-off was not run again with the list in
+place, so the OPEN verdict that it should give is not shown.
+
+Figures of the grade (run clean-4)
+----------------------------------
+
+=================================  ======================================================
+item                               figure
+=================================  ======================================================
+setup, func                        +2.8 ps SS, +124.8 ps TT, +186.5 ps FF, TNS 0
+setup, shift                       +144.6 ps SS, +451.1 ps TT, +622.1 ps FF
+hold, both modes                   +20.8 ps SS, +16.0 ps TT, +6.8 ps FF
+merge loop (``make own``)          setup +156.4 ps SS, +603.8 ps FF; hold +69.4, +28.9 ps
+insertion delay                    224.8 to 286.6 ps at SS (mean 256.1), 145.0 to 195.2 at FF
+port registers from the mean       -31.3 to +30.5 ps at SS, -18.3 to +31.4 ps at FF (55.6)
+neighbour clocks                   worst setup +21.2 ps (grad_tready, SS), worst output
+                                   hold +30.0 ps at FF and +101.6 at SS (grad_tdata[46])
+clock skew, port skew              61.8 ps, 31.4 ps; clock slew 28.2 ps
+SLVT share                         13.0% of cells, 10.4% of area
+cells, utilization                 79,602 placed cells, 58.76% (11,273.9 um2 of cells)
+wire                               506,053 um, 768,634 vias, 0 router violations, DRC pass
+hold buffers                       1,997: ports 858, scan 569, other 511, SRAM 59
+pins and outline                   equal to 1.1's (``make lef-check``: 899 pins, 979 shapes)
+views                              views check PASS; raw models fail with 50 misses
+bench                              514.4 cycles a query, bit-exact on RTL and netlists,
+                                   mutants 29 of 30, coverage 100%
+=================================  ======================================================
+
+At SS the worst func path is grad_tready's load enable against the SDC's budget, which
+counts from a reference register later than the mean, at +2.8 ps. Timed against the
+neighbour clock at 350 ps it has +21.2 ps, and the worst register path (dot product,
+``u_beat_round.result[24]`` to ``u_add_1.minor_sticky_1``) had +21.4 ps before the ECO
+stage (``scripts/worst_paths.tcl`` on the routed database).
+
+Own scripts and checks
+----------------------
+
+In the clean run every own script passed except the floorplan check, which read the
+routing layers from the grade's ``config.mk`` and missed that it includes the 800 MHz
+one. One bad case, the clock case at SS, was not caught on its expected item: moving the
+output registers three levels up left their SS hold at +23.7 ps, and the check failed on
+insertion and setup only. ``break_netlist.py`` also read the 800 MHz chain table. After
+the three fixes (commit c6c0eda), the floorplan check passes on the grade's database, all
+seven bad cases are caught on the grade and on 1.1, the port drive check fails on the
+grade's broken copy exactly on grad_tvalid, both views checks behave as required, and
+the pin check passes.
+
+Release 1.2 is therefore not declared. What remains: an ECO round for the 12 slew pins,
+a decision on the fabric clock of the locked testbench, the release run, and sign-off of
+1.0 and 1.1 with their restructured configurations (their build inputs are unchanged,
+every stamp kept its hash, and their own scripts, bad cases and views checks were run
+again and passed on 1.1; the full sign-off rerun of 1.1 was stopped to keep memory for
+the grade's detailed route).

@@ -42,3 +42,6 @@ g900-t1,resize (1111 ps; placement estimate; -615.7 before repair),0.4,,,,,,,
 g900-t1,cts,12.1,0.0,6.6,,not routed,11411.9,58.6,79143
 g900-t1,global_route,5.3,0.0,10.1,0,not routed,11470.5,58.7,79549
 g900-1,global_route (pins from the pin placer: 879 differ from 1.1; stopped in detailed route),5.8,0.0,10.0,0,not routed,11484.1,58.8,79582
+clean-4,global_route (900 MHz grade; clean checkout a7d0b24; pins from 1.1's table),4.5,0.0,10.1,0,not routed,11470.2,58.7,79519
+clean-4,eco (83 hold buffers; 12 slew pins left),,,,,0,,,
+clean-4,signoff 900 MHz grade (SIGNOFF FAIL: bench and power on the locked testbench's fabric clock; 12 slew pins),2.8,0.0,6.8,0,0,11273.9,58.76,79602
