@@ -150,8 +150,10 @@ bench, power, ir and electrical failed:
   it, need a workload run with both clocks at the func mode's periods, so they stay
   unjudged for the same cause.
 
-All five items stand in ``tb/pending``. Sign-off was not run again with the list in
-place, so the OPEN verdict that it should give is not shown.
+All five items stand in ``tb/pending``. With the list in place, ``signoff run
+signoff/sse_engine_900.toml --only bench,power,ir,electrical`` on the same build gave each
+of the four checks OPEN, every failing item under a row (SIGNOFF PARTIAL, since the run
+was partial). The whole run was not repeated.
 
 Figures of the grade (run clean-4)
 ----------------------------------
