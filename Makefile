@@ -17,7 +17,7 @@ STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
         report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check \
-        views-check-bad eco1 eco1-views clean g900-tree lef-check signoff-900 worst-paths FORCE
+        views-check-bad eco1 eco1-views eco-final eco-views clean g900-tree lef-check signoff-900 worst-paths FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -137,50 +137,57 @@ $(eval $(call views,$(RESULTS),$(LOGS)))
 
 views: $(VIEWS) $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
 
-# ECO 1 on the 1.0 database, in a flow variant of its own
+# An ECO on the final database, in a flow variant of its own: ECO 1 on the 1.0 database, and in
+# a grade the slew ECO (flow/eco_slew.tcl), which splits nets over the slew limit on the
+# extracted wires (run clean-4 left 12 such pins at FF).
+ifeq ($(FLOW_VARIANT),base)
+ECO_NAME := eco1
 ECO_VARIANT := eco1
-ECO_RESULTS := $(BUILD)/results/asap7/sse_engine/$(ECO_VARIANT)
-ECO_LOGS := $(BUILD)/logs/asap7/sse_engine/$(ECO_VARIANT)
-ECO_VIEWS := $(addprefix $(ECO_RESULTS)/,$(VIEW_FILES))
+ECO_SCRIPT := eco/eco1.tcl
 ECO_INPUTS := eco/eco1.tcl eco/eco1_edits.tcl eco/eco1_plan.tcl scripts/own_corner.tcl scripts/neighbour_clocks.tcl \
 	$(PHYSICAL) constraints/func.sdc
+else
+ECO_NAME := slew
+ECO_VARIANT := $(FLOW_VARIANT)_slew
+ECO_SCRIPT := flow/eco_slew.tcl
+ECO_INPUTS := flow/eco_slew.tcl $(CORNERED)
+endif
+ECO_RESULTS := $(BUILD)/results/asap7/sse_engine/$(ECO_VARIANT)
+ECO_REPORTS := $(BUILD)/reports/asap7/sse_engine/$(ECO_VARIANT)
+ECO_LOGS := $(BUILD)/logs/asap7/sse_engine/$(ECO_VARIANT)
+ECO_VIEWS := $(addprefix $(ECO_RESULTS)/,$(VIEW_FILES))
 
-$(STAMPS)/eco1: $(STAMPS)/finish FORCE
+$(STAMPS)/$(ECO_NAME): $(STAMPS)/finish FORCE
 	$(call write_stamp,$(STAMPS)/finish $(ECO_INPUTS),)
 
-$(ECO_RESULTS)/5_3_eco.odb: $(STAMPS)/eco1 $(RESULTS)/6_final.odb
+$(ECO_RESULTS)/5_3_eco.odb: $(STAMPS)/$(ECO_NAME) $(RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	RESULTS_DIR=$(RESULTS) ECO_DIR=$(ECO_RESULTS) $(TIMER) $(OPENROAD) eco/eco1.tcl > $(ECO_LOGS)/eco1.log 2>&1 \
-		|| { tail -20 $(ECO_LOGS)/eco1.log; exit 1; }
+	RESULTS_DIR=$(RESULTS) ECO_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(TIMER) $(OPENROAD) $(ECO_SCRIPT) \
+		> $(ECO_LOGS)/$(ECO_NAME).log 2>&1 || { tail -20 $(ECO_LOGS)/$(ECO_NAME).log; exit 1; }
 
-$(STAMPS)/eco1_finish: $(STAMPS)/eco1 FORCE
-	$(call write_stamp,$(STAMPS)/eco1 flow/finish.tcl $(PHYSICAL),)
+$(STAMPS)/$(ECO_NAME)_finish: $(STAMPS)/$(ECO_NAME) FORCE
+	$(call write_stamp,$(STAMPS)/$(ECO_NAME) flow/finish.tcl $(PHYSICAL),)
 
-$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco1_finish $(ECO_RESULTS)/5_3_eco.odb
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/$(ECO_NAME)_finish $(ECO_RESULTS)/5_3_eco.odb
 	RESULTS_DIR=$(ECO_RESULTS) $(TIMER) $(OPENROAD) flow/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
 
-$(STAMPS)/eco1_gds: $(STAMPS)/eco1_finish FORCE
-	$(call write_stamp,$(STAMPS)/eco1_finish flow/config.mk,$(ASAP7_USE_VT))
+$(STAMPS)/$(ECO_NAME)_gds: $(STAMPS)/$(ECO_NAME)_finish FORCE
+	$(call write_stamp,$(STAMPS)/$(ECO_NAME)_finish flow/config.mk,$(ASAP7_USE_VT))
 
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco1_gds $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/$(ECO_NAME)_gds $(ECO_RESULTS)/6_final.odb
 	$(TIMER) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(ECO_LOGS)/gds.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 
 $(eval $(call views,$(ECO_RESULTS),$(ECO_LOGS)))
 
-eco1: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
-eco1-views: $(ECO_VIEWS) eco1
+eco1 eco-final: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
+eco1-views eco-views: $(ECO_VIEWS) eco-final
 
-# The own scripts and the views check judge ECO 1's database in the 800 MHz build, and a
-# grade's own final database in its tree.
-ifeq ($(FLOW_VARIANT),base)
+# The own scripts and the views check judge the ECO's database: ECO 1's in the 800 MHz build,
+# and the slew ECO's in a grade's tree.
 CHECKED := $(ECO_RESULTS)
 CHECKED_LOGS := $(ECO_LOGS)
-else
-CHECKED := $(RESULTS)
-CHECKED_LOGS := $(LOGS)
-endif
 CHECKED_VIEWS := $(addprefix $(CHECKED)/,$(VIEW_FILES))
 
 # the views against their routed block, with a last line that says PASS or FAIL
@@ -376,7 +383,7 @@ SIGNOFF_900 := signoff run signoff/sse_engine_900.toml
 
 signoff-900: g900-tree
 	python3 scripts/grade_files.py --check
-	$(G900_MAKE) gds views
+	$(G900_MAKE) eco-final eco-views
 	@status=0; \
 	$(G900_MAKE) -k -j 4 own own-bad views-check views-check-bad lef-check || status=1; \
 	mkdir -p build/g900/signoff_logs; \

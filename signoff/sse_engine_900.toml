@@ -13,5 +13,5 @@ sdc = ["g900/constraints/shift.sdc"]
 
 [files]
 synth = "build/g900/flow/results/asap7/sse_engine/g900/1_2_yosys.v"
-odb = "build/g900/flow/results/asap7/sse_engine/g900/6_final.odb"
-gds = "build/g900/flow/results/asap7/sse_engine/g900/6_final.gds"
+odb = "build/g900/flow/results/asap7/sse_engine/g900_slew/6_final.odb"
+gds = "build/g900/flow/results/asap7/sse_engine/g900_slew/6_final.gds"
