@@ -17,7 +17,7 @@ STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
         report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check \
-        views-check-bad eco1 eco1-views eco-final eco-views clean g900-tree lef-check signoff-900 worst-paths FORCE
+        views-check-bad eco1 eco1-views eco-final eco-views clean g900-tree lef-check signoff-900 worst-paths grade-clocks grade-clocks-bad FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -377,6 +377,19 @@ g900-%: g900-tree
 lef-check: $(CHECKED)/sse_engine.lef
 	python3 scripts/lef_pins.py compare $< runs/lef_pins_1_1.txt
 
+# The locked bench ties fabric_clk to 2.0037 core periods, so sign-off's runs never have both
+# clocks at the grade's func periods. This own run holds the locked bench in a top that sets
+# fabric_clk to 2.5 ns while core_clk runs at 1.111 ns; the broken input is the bench's own
+# fabric period at 1.111 ns, which must miss on the period alone in every run.
+grade-clocks:
+	python3 scripts/grade_clocks.py --out build/g900/grade_clocks
+
+grade-clocks-bad: grade-clocks
+	! python3 scripts/grade_clocks.py --out build/g900/grade_clocks --reuse --fabric-ns 2.2261 \
+		> build/g900/grade_clocks/bad.log 2>&1
+	test "$$(grep -c '^MISS  test=[a-z_]*: fabric_clk ran at 2.226. ns, not 2.5000$$' build/g900/grade_clocks/bad.log)" -eq 10
+	test "$$(grep -c '^MISS' build/g900/grade_clocks/bad.log)" -eq 10
+
 # The grade's whole sign-off, from a clean checkout: the build and views, the own scripts with
 # their broken inputs, both views checks and the pin check in the tree, then the command.
 SIGNOFF_900 := signoff run signoff/sse_engine_900.toml
@@ -386,8 +399,9 @@ signoff-900: g900-tree
 	$(G900_MAKE) eco-final eco-views
 	@status=0; \
 	$(G900_MAKE) -k -j 4 own own-bad views-check views-check-bad lef-check || status=1; \
+	$(MAKE) --no-print-directory grade-clocks-bad || status=1; \
 	mkdir -p build/g900/signoff_logs; \
 	$(SIGNOFF_900) -j 7 $(RECORD) > build/g900/signoff_logs/sse_engine_900.log 2>&1; result=$$?; \
 	tail -40 build/g900/signoff_logs/sse_engine_900.log; \
-	echo "own, bad cases, views and pin checks: $$status; sign-off of the grade: exit $$result"; \
+	echo "own, bad cases, views, pin and clock checks: $$status; sign-off of the grade: exit $$result"; \
 	test $$status -eq 0 && test $$result -eq 0
