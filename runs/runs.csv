@@ -45,3 +45,5 @@ g900-1,global_route (pins from the pin placer: 879 differ from 1.1; stopped in d
 clean-4,global_route (900 MHz grade; clean checkout a7d0b24; pins from 1.1's table),4.5,0.0,10.1,0,not routed,11470.2,58.7,79519
 clean-4,eco (83 hold buffers; 12 slew pins left),,,,,0,,,
 clean-4,signoff 900 MHz grade (SIGNOFF FAIL: bench and power on the locked testbench's fabric clock; 12 slew pins),2.8,0.0,6.8,0,0,11273.9,58.76,79602
+slew-1,eco slew (grade; net1848 split: 42 of 83 SE loads to a second BUFx24),,,,,0,,,
+slew-1,signoff 900 MHz grade (SIGNOFF FAIL: electrical on two stale pending rows only; bench power ir open),1.8,0.0,6.7,0,0,11274.3,58.76,79603

@@ -16,18 +16,18 @@ sse_engine,timed_endpoints,53487
 sse_engine,wire_length_um,486301
 sse_engine_900,bench_cycles_per_query,514.4
 sse_engine_900,bench_peak_cycles_per_query,514.4
-sse_engine_900,cell_area_um2,11273.9
+sse_engine_900,cell_area_um2,11274.3
 sse_engine_900,core_area_um2,42243.9
 sse_engine_900,die_area_um2,43144.1
 sse_engine_900,excepted_endpoints,1917
 sse_engine_900,exceptions,18
-sse_engine_900,hold_slack_ns,0.006758
+sse_engine_900,hold_slack_ns,0.006722
 sse_engine_900,max_delays_ns,1.111
 sse_engine_900,period_ns,1.111
-sse_engine_900,setup_slack_ns,0.002792
+sse_engine_900,setup_slack_ns,0.001779
 sse_engine_900,synth_cells,72951
 sse_engine_900,timed_endpoints,53481
-sse_engine_900,wire_length_um,506053
+sse_engine_900,wire_length_um,506077
 sse_engine_eco1,bench_cycles_per_query,514.4
 sse_engine_eco1,bench_peak_cycles_per_query,514.4
 sse_engine_eco1,cell_area_um2,11462.7
