@@ -45,8 +45,8 @@
     },
     {
       "port": "fabric_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
+      "period_ns": 2.22,
+      "target_ns": 2.22
     }
   ],
   "reset": {

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Own stand-in for a grade's bench clock item: every run of the locked bench at the grade's
-func periods together (core_clk and fabric_clk of the design description), through the top
-g900/bench/grade_clocks_tb.sv. A run passes when its last line is BENCH PASS, with no BENCH FAIL
-or error, and when both measured periods are within 1% of the description's. The last line
-says PASS or FAIL. --fabric-ns sets another fabric period, which must then fail."""
+"""Every run of the locked bench at the grade's required func periods together: core_clk and
+fabric_clk at the longest periods that the grade's limits allow (1.111 and 2.5 ns), through the
+top g900/bench/grade_clocks_tb.sv. The locked bench alone ties fabric_clk to 2.0037 core periods,
+so sign-off's bench runs fabric_clk at 2.226 ns, and this run adds the 400 MHz fabric clock of the
+requirements. A run passes when its last line is BENCH PASS, with no BENCH FAIL or error, and
+when both measured periods are within 1% of the limits'. The last line says PASS or FAIL.
+--fabric-ns sets another fabric period, which must then fail."""
 
 import argparse
 import json
@@ -11,6 +13,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -18,14 +21,25 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="g900/design.json")
+    parser.add_argument("--limits", default="signoff/sse_engine_900.limits.toml")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--fabric-ns", type=float, help="fabric period to apply (default: the description's)")
+    parser.add_argument("--fabric-ns", type=float, help="fabric period to apply (default: the limits')")
     parser.add_argument("--reuse", action="store_true", help="run the bench already built in --out")
     args = parser.parse_args()
 
     with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
-    periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
+    with open(os.path.join(ROOT, args.limits), "rb") as handle:
+        limits = tomllib.load(handle)
+    periods = {}
+    for clock in limits["timing"]["clock"]:
+        if "func" in clock.get("modes", ["func"]) and clock["name"] in ("core_clk", "fabric_clk"):
+            periods.setdefault(clock["name"], clock["period_ns"])
+    if sorted(periods) != ["core_clk", "fabric_clk"]:
+        print("MISS  %s has no func period for %s" % (args.limits, " and ".join(
+            name for name in ("core_clk", "fabric_clk") if name not in periods)))
+        print("FAIL  grade clocks")
+        return 1
     core_ns = periods["core_clk"]
     fabric_ns = periods["fabric_clk"]
     applied_fabric = args.fabric_ns if args.fabric_ns is not None else fabric_ns

@@ -3,9 +3,12 @@ include = ["signoff/sse_engine_900.limits.toml", "signoff/power_sources.toml", "
 
 design = "g900/design.json"
 
+# func is judged with fabric_clk at 2.22 ns, the locked testbench's fabric period at the grade's
+# core period, so that its bench and workload apply the mode's clocks; the limits' 2.5 ns is the
+# longest fabric period, and the flow and the hand-off SDC keep it (g900/README.md)
 [[mode]]
 name = "func"
-sdc = ["g900/constraints/func.sdc"]
+sdc = ["g900/constraints/func_signoff.sdc"]
 
 [[mode]]
 name = "shift"

@@ -116,7 +116,7 @@ product's FP32 adder, had +21.4 ps before the ECO stage. A clean `make signoff-9
 stage's reroute; the slew ECO added 70 minutes in run slew-1, so a clean build now takes
 about 290 minutes, over the four hours aimed at.
 
-![Routed wiring of the 900 MHz grade (run clean-4, drawn by flow/routed_image.py)](runs/routed_g900.png)
+![Routed wiring of the 900 MHz grade (run slew-1, drawn by flow/routed_image.py from the slew ECO's GDS)](runs/routed_g900.png)
 
 ## Release 1.1
 
