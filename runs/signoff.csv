@@ -24,6 +24,7 @@ sse_engine_900,exceptions,18
 sse_engine_900,hold_slack_ns,0.006722
 sse_engine_900,max_delays_ns,1.111
 sse_engine_900,period_ns,1.111
+sse_engine_900,power_mw,59.0627
 sse_engine_900,setup_slack_ns,0.001779
 sse_engine_900,synth_cells,72951
 sse_engine_900,timed_endpoints,53481
