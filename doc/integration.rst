@@ -597,14 +597,19 @@ The 900 MHz grade is the same block closed at 1111 ps at SS, so a chip can place
 grade in the same spot. Its abstract equals 1.1's, supply straps included: every signal
 pin has 1.1's layer and rectangle, and the M8 and M9 straps that carry VDD and VSS are
 unchanged (``make lef-check`` in run clean-4, 899 pins and 979 shapes). The pins above
-therefore hold for the grade too. The grade's views are written by the same scripts into
-``build/g900/flow/results/asap7/sse_engine/g900`` and carry the same file names.
+therefore hold for the grade too. The grade's views are written by the same scripts from
+the slew ECO's database into ``build/g900/flow/results/asap7/sse_engine/g900_slew`` and
+carry the same file names.
 
 Both grades define the cell ``sse_engine``, so a top links the Liberty, netlist and GDS
 of one grade for all its copies, and times core_clk at 1250 ps with 1.1's views or at
 1111 ps with the grade's. The port budgets, the neighbours' latencies and the fabric
 clock are those of 1.1. The hand-off SDC of the grade differs from 1.1's in the core
 period and the one-period bounds only, and it carries the grade's own neighbour offset.
+It keeps fabric_clk at 2500 ps. Sign-off timed the grade with fabric_clk at 2220 ps, the
+locked testbench's fabric period at the grade's core period, which holds every fabric path
+to less time than 2500 ps gives, so a top may run fabric_clk at any period from 2220 ps to
+2500 ps with the same views.
 
 The grade's tree comes out a few picoseconds earlier than 1.1's (run clean-4, from
 ``make g900-own``, in ps):

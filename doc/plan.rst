@@ -426,6 +426,7 @@ take either grade in the same place. Only the budgets that follow the core perio
 item                            800 MHz (1.1)           900 MHz grade
 ==============================  ======================  ======================
 core_clk period                 1250 ps                 1111 ps
+fabric_clk period in sign-off   2500 ps                 2220 ps (flow and hand-off: 2500 ps)
 crossings and core_rst_n        at most 1250 ps         at most 1111 ps
 port register arrival           62.5 ps of the mean     55.6 ps of the mean
 stage for logic and wire        about 1,060 ps          about 920 ps
@@ -446,6 +447,19 @@ delay at 1111 ps, since the stock mapping left the FP32 adder's carry as a chain
 cells. Its output port buffers drive only their port from the start, which ECO 1 mended
 in 1.1. The constraints of both modes differ from the 800 MHz ones only in the core
 period and the one-period bounds.
+
+Sign-off times the grade's func mode with fabric_clk at 2220 ps
+(``g900/constraints/func_signoff.sdc``). The locked testbench runs fabric_clk at 2.0037 core
+periods, 2.226 ns at 1.111 ns, and sign-off's bench and workload apply the design
+description's periods, with no clock faster than its SDC's. The limits' 2500 ps is the
+longest fabric period, so 2220 ps is within them, and it takes margin away on every fabric
+path: the AHB ports keep their 1100 ps external delays, so the inside gets 280 ps less, the
+crossings keep their 1111 ps bounds, and the workload's power counts the faster fabric
+clock. On the slew-1 database the worst fabric_clk path at SS, ahb_haddr[10] into the AHB
+read data register, has +153.6 ps at 2220 ps, against +433.6 ps at 2500 ps (an own timing
+run of both SDCs). The flow, the own scripts and the hand-off SDC keep 2500 ps, and
+``make grade-clocks`` runs the locked bench with fabric_clk at 2.5 ns beside core_clk at
+1.111 ns.
 
 Floorplan
 ---------
