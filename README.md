@@ -97,8 +97,9 @@ and the power counts the faster fabric clock. The flow, the own scripts and the 
 keep 2.5 ns (g900/README.md), and `make grade-clocks` runs the locked bench with fabric_clk
 at 2.5 ns beside core_clk at 1.111 ns: 10 of 10 runs pass.
 
-Sign-off figures are from run release-1.2, own-script figures from run clean-4 (the slew
-ECO moved 42 scan-enable loads to one new buffer and changed no clock or data path).
+Sign-off figures are from run release-1.2, own-script figures from run clean-5 (`make
+signoff-900` from a clean checkout, on the same g900_slew database: its final netlist and
+DEF are byte-equal to slew-1's).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -106,11 +107,12 @@ ECO moved 42 scan-enable loads to one new buffer and changed no clock or data pa
 | fabric clock | 2.5 ns or shorter | timed at 2.22 ns in sign-off; worst fabric path +153.6 ps SS, +631.1 FF (own timing run) | sign-off |
 | hold | met at SS and FF | +20.7 ps SS, +15.9 TT, +6.7 FF, both modes | sign-off |
 | merge loop | closes with no exception | setup +156.4 ps SS, +603.8 FF; hold +69.4, +28.9 | `make g900-own` |
-| insertion delay | 350 ps or less at SS | 224.8 to 286.6 ps SS (mean 256.1), 145.0 to 195.2 FF; sign-off mean 255.9 ps SS, 163.6 FF | `make g900-own`, sign-off |
-| port registers near the mean | 55.6 ps | -31.3 to +30.5 ps SS, -18.3 to +31.4 FF; port skew 31.7 ps | `make g900-own`, sign-off |
-| ports against the neighbours | setup, and hold with 5 ps | worst setup +21.2 ps (grad_tready, SS); worst output hold +30.0 ps FF | `make g900-own` |
+| insertion delay | 350 ps or less at SS | 224.4 to 286.5 ps SS (mean 255.9), 144.9 to 195.2 FF (mean 163.6) | `make g900-own`, sign-off |
+| port registers near the mean | 55.6 ps | -31.5 to +30.7 ps SS, -18.5 to +31.7 FF; port skew 31.7 ps | `make g900-own`, sign-off |
+| ports against the neighbours | setup, and hold with 5 ps | worst setup +20.6 ps (grad_tready, SS); worst hold +29.6 ps (grad_tdata[46] output, FF) | `make g900-own` |
 | slew | Liberty and SDC limits | 0 pins over at SS, TT and FF (clean-4 before the slew ECO: 12 over at FF, worst 330.9 ps against 320) | sign-off |
 | port drive | each output buffer drives only its port | 126 of 126 | `make g900-own` |
+| hold buffers | reported by class | 1,997 | `make g900-own` |
 | pins, outline, supply straps | those of 1.1 | equal: 899 pins, 979 shapes; die 43,144.09 um2 | `make lef-check`, sign-off |
 | SLVT share | 32% or less | 13.0% of cells (10.4% of area) | `make g900-own` |
 | size, utilization | reported | 79,603 cells, 58.76%, cell area 11,274.3 um2 | sign-off |
@@ -122,7 +124,7 @@ ECO moved 42 scan-enable loads to one new buffer and changed no clock or data pa
 | function | bit-exact, 600 and 520 cycles | 514.4 cycles a query; RTL and netlists bit-exact; equivalence proved; mutants 96.7% | sign-off |
 
 The worst func path at SS is grad_tready's load enable against the SDC budget (+1.8 ps).
-Against the writer's clock it has +21.2 ps, and the worst register path, in the dot
+Against the writer's clock it has +20.6 ps, and the worst register path, in the dot
 product's FP32 adder, had +21.4 ps before the ECO stage. A clean `make signoff-900` took
 217 minutes on 8 threads before the slew ECO (run clean-4), 77 of them in detailed routing
 and 61 in the ECO stage's reroute; the slew ECO adds 70 (run slew-1), so a clean build takes
