@@ -84,4 +84,18 @@ d21a723, and its checks and sign-off ran at d21a723. Stage times (s): synthesis 
 detailed placement 244, clock tree 290, global routing 419, detailed routing 4,722, ECO stage
 4,017 (3,644 in clean-4; a sign-off ran beside it), finish 86. Its final netlist and DEF are
 byte-equal to run clean-4's, so the slew ECO starts from the same database as in run slew-1.
-The rest of this run is given below as it ended.
+The slew ECO took 3,394 s, and the slew variant's netlist and DEF are byte-equal to run
+slew-1's. The own scripts, their broken inputs, both views checks, the pin check and
+``make grade-clocks-bad`` passed (status 0), and the grade's sign-off (``-j 7``) gave
+``SIGNOFF PASS sse_engine_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``. The whole ``make signoff-900`` took 17,483 s (291 minutes), of which the flow's
+stages took 13,352 s; the rest is views, checks, the clock stand-in's bench build and the
+sign-off run. That is over the four hours aimed at: the grade's ECO stage and the slew ECO
+each reroute the whole die (about 60 minutes each).
+
+Own scripts on the g900_slew database (run clean-5): insertion 224.4 to 286.5 ps at SS (mean
+255.9), 144.9 to 195.2 ps at FF (mean 163.6); port registers -31.5 to +30.7 ps of the mean at
+SS and -18.5 to +31.7 ps at FF; neighbour setup worst +20.6 ps (grad_tready, SS), hold worst
++29.6 ps (grad_tdata[46] output, FF); merge loop setup +156.4 ps SS and +603.8 ps FF, hold
++69.4 and +28.9 ps; SLVT 13.0% of cells and 10.4% of area; 1,997 hold buffers; port drive
+126 of 126; scan shift and four-state reset pass.

@@ -49,3 +49,4 @@ slew-1,eco slew (grade; net1848 split: 42 of 83 SE loads to a second BUFx24),,,,
 slew-1,signoff 900 MHz grade (SIGNOFF FAIL: electrical on two stale pending rows only; bench power ir open),1.8,0.0,6.7,0,0,11274.3,58.76,79603
 fabric-1,signoff 900 MHz grade on slew-1 with fabric_clk at 2.22 ns (SIGNOFF FAIL: record only; power_mw not yet recorded),1.8,0.0,6.7,0,0,11274.3,58.76,79603
 release-1.2,signoff --release 900 MHz grade on slew-1 at d21a723 (SIGNOFF PASS; 59.06 mW; IR 1.67% VDD 1.34% VSS),1.8,0.0,6.7,0,0,11274.3,58.76,79603
+clean-5,signoff-900 from a clean checkout (SIGNOFF PASS 29; own scripts bad cases views pin and clock checks pass; 291 min),1.8,0.0,6.7,0,0,11274.3,58.76,79603

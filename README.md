@@ -125,10 +125,11 @@ DEF are byte-equal to slew-1's).
 
 The worst func path at SS is grad_tready's load enable against the SDC budget (+1.8 ps).
 Against the writer's clock it has +20.6 ps, and the worst register path, in the dot
-product's FP32 adder, had +21.4 ps before the ECO stage. A clean `make signoff-900` took
-217 minutes on 8 threads before the slew ECO (run clean-4), 77 of them in detailed routing
-and 61 in the ECO stage's reroute; the slew ECO adds 70 (run slew-1), so a clean build takes
-about 290 minutes, over the four hours aimed at.
+product's FP32 adder, had +21.4 ps before the ECO stage. A clean `make signoff-900` (run
+clean-5, 8 threads) took 291 minutes and ended with SIGNOFF PASS sse_engine_900 (29 passed)
+and every own script, bad case, views check, pin check and clock stand-in passing. Detailed
+routing took 79 minutes, and the ECO stage and the slew ECO each reroute the whole die (67
+and 57 minutes), so the build is over the four hours aimed at.
 
 ![Routed wiring of the 900 MHz grade (run slew-1, drawn by flow/routed_image.py from the slew ECO's GDS)](runs/routed_g900.png)
 
