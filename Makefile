@@ -17,7 +17,8 @@ STAMPS := $(BUILD)/stamps
 
 .PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
         report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check \
-        views-check-bad eco1 eco1-views eco-final eco-views clean g900-tree lef-check signoff-900 worst-paths grade-clocks grade-clocks-bad FORCE
+        views-check-bad eco1 eco1-views eco-final eco-views clean g900-tree lef-check signoff-900 worst-paths grade-clocks grade-clocks-bad \
+        dual-tree dual-sources FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -405,3 +406,22 @@ signoff-900: g900-tree
 	tail -40 build/g900/signoff_logs/sse_engine_900.log; \
 	echo "own, bad cases, views, pin and clock checks: $$status; sign-off of the grade: exit $$result"; \
 	test $$status -eq 0 && test $$result -eq 0
+
+# The dual-stream derivative
+# It builds like the grade, in build/dual/root, with the files of dual/ in place of the committed
+# ones: the two-stream top, its bench shell, its outline and pins, and its flow settings.
+DUAL_TREE := build/dual/root
+
+dual-tree: FORCE
+	python3 scripts/dual_files.py --check
+	scripts/grade_tree.sh dual $(DUAL_TREE)
+
+DUAL_MAKE := $(MAKE) --no-print-directory -C $(DUAL_TREE) FLOW_VARIANT=dual
+
+dual-%: dual-tree
+	$(DUAL_MAKE) $*
+
+# IR-drop sources of the derivative's outline, from its power grid
+dual-sources: dual-pdn
+	SOURCES_DB=build/dual/flow/results/asap7/sse_engine/dual/2_4_pdn.odb SOURCES_OUT=signoff/sse_engine_dual_power_sources.toml \
+		openroad -no_init -exit scripts/bump_sources.tcl
