@@ -9,6 +9,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 ASAP7_USE_VT ?= LVT RVT SLVT
 NUM_CORES := 8
 FLOW_VARIANT ?= base
+CELL := $(if $(filter dual,$(FLOW_VARIANT)),sse_engine_dual,sse_engine)
 
 RESULTS := $(BUILD)/results/asap7/sse_engine/$(FLOW_VARIANT)
 REPORTS := $(BUILD)/reports/asap7/sse_engine/$(FLOW_VARIANT)
@@ -18,7 +19,7 @@ STAMPS := $(BUILD)/stamps
 .PHONY: ci ci-function ci-layout ci-place-func ci-place-flow ci-floorplan ci-early all synth floorplan scan_insert tapcell pdn global_place scan_stitch resize detail_place place \
         report cts global_route detail_route route eco finish gds image check own own-bad signoff sources views views-check \
         views-check-bad eco1 eco1-views eco-final eco-views clean g900-tree lef-check signoff-900 worst-paths grade-clocks grade-clocks-bad \
-        dual-tree dual-sources FORCE
+        dual-tree dual-sources pin-order pin-order-bad signoff-dual ci-dual FORCE
 .DELETE_ON_ERROR:
 
 all: report check
@@ -114,25 +115,25 @@ $(1)/6_final_func.sdc $(1)/6_final_shift.sdc: $(1)/6_final_%.sdc: $(1)/6_final.o
 		|| { tail -20 $(2)/views_$$*.log; exit 1; }
 
 # raw model and port figures of one corner
-$(1)/sse_engine_ff_raw.lib $(1)/sse_engine_ff_block.txt &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
+$(1)/$(CELL)_ff_raw.lib $(1)/$(CELL)_ff_block.txt &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(1) VIEW_CORNER=ff $$(OPENROAD) flow/views.tcl > $(2)/views_ff.log 2>&1 \
 		|| { tail -20 $(2)/views_ff.log; exit 1; }
 
-$(1)/sse_engine_tt_raw.lib $(1)/sse_engine_tt_block.txt &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
+$(1)/$(CELL)_tt_raw.lib $(1)/$(CELL)_tt_block.txt &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(1) VIEW_CORNER=tt $$(OPENROAD) flow/views.tcl > $(2)/views_tt.log 2>&1 \
 		|| { tail -20 $(2)/views_tt.log; exit 1; }
 
-$(1)/sse_engine_ss_raw.lib $(1)/sse_engine_ss_block.txt $(1)/sse_engine.lef &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
+$(1)/$(CELL)_ss_raw.lib $(1)/$(CELL)_ss_block.txt $(1)/$(CELL).lef &: $(1)/6_final.odb flow/views.tcl constraints/func.sdc
 	RESULTS_DIR=$(1) VIEW_CORNER=ss $$(OPENROAD) flow/views.tcl > $(2)/views_ss.log 2>&1 \
 		|| { tail -20 $(2)/views_ss.log; exit 1; }
 
 # the model handed off, completed from the raw model and the port figures
-$(1)/sse_engine_ss.lib $(1)/sse_engine_tt.lib $(1)/sse_engine_ff.lib: $(1)/sse_engine_%.lib: $(1)/sse_engine_%_raw.lib $(1)/sse_engine_%_block.txt flow/complete_model.py
-	python3 flow/complete_model.py $(1)/sse_engine_$$*_raw.lib $(1)/sse_engine_$$*_block.txt $$@ \
+$(1)/$(CELL)_ss.lib $(1)/$(CELL)_tt.lib $(1)/$(CELL)_ff.lib: $(1)/$(CELL)_%.lib: $(1)/$(CELL)_%_raw.lib $(1)/$(CELL)_%_block.txt flow/complete_model.py
+	python3 flow/complete_model.py $(1)/$(CELL)_$$*_raw.lib $(1)/$(CELL)_$$*_block.txt $$@ \
 		> $(2)/complete_model_$$*.log 2>&1 || { cat $(2)/complete_model_$$*.log; exit 1; }
 endef
 
-VIEW_FILES := sse_engine.lef 6_final_func.sdc 6_final_shift.sdc sse_engine_ss.lib sse_engine_tt.lib sse_engine_ff.lib
+VIEW_FILES := $(CELL).lef 6_final_func.sdc 6_final_shift.sdc $(CELL)_ss.lib $(CELL)_tt.lib $(CELL)_ff.lib
 VIEWS := $(addprefix $(RESULTS)/,$(VIEW_FILES))
 $(eval $(call views,$(RESULTS),$(LOGS)))
 
@@ -186,9 +187,10 @@ eco1 eco-final: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
 eco1-views eco-views: $(ECO_VIEWS) eco-final
 
 # The own scripts and the views check judge the ECO's database: ECO 1's in the 800 MHz build,
-# and the slew ECO's in a grade's tree.
-CHECKED := $(ECO_RESULTS)
-CHECKED_LOGS := $(ECO_LOGS)
+# and the slew ECO's in a grade's tree. The derivative repairs everything in its ECO stage, so
+# they judge its own final database.
+CHECKED := $(if $(filter dual,$(FLOW_VARIANT)),$(RESULTS),$(ECO_RESULTS))
+CHECKED_LOGS := $(if $(filter dual,$(FLOW_VARIANT)),$(LOGS),$(ECO_LOGS))
 CHECKED_VIEWS := $(addprefix $(CHECKED)/,$(VIEW_FILES))
 
 # the views against their routed block, with a last line that says PASS or FAIL
@@ -202,8 +204,8 @@ views-check: $(CHECKED_VIEWS)
 # their model rows and nowhere else.
 views-check-bad: $(CHECKED_VIEWS)
 	-RESULTS_DIR=$(CHECKED) CHECK_OUT=$(BUILD)/views_check_raw CHECK_THREADS=4 \
-		CHECK_MODEL_SS=$(CHECKED)/sse_engine_ss_raw.lib CHECK_MODEL_TT=$(CHECKED)/sse_engine_tt_raw.lib \
-		CHECK_MODEL_FF=$(CHECKED)/sse_engine_ff_raw.lib openroad -no_init -exit scripts/check_views.tcl \
+		CHECK_MODEL_SS=$(CHECKED)/$(CELL)_ss_raw.lib CHECK_MODEL_TT=$(CHECKED)/$(CELL)_tt_raw.lib \
+		CHECK_MODEL_FF=$(CHECKED)/$(CELL)_ff_raw.lib openroad -no_init -exit scripts/check_views.tcl \
 		> $(CHECKED_LOGS)/views_check_raw.log 2>&1
 	tail -1 $(CHECKED_LOGS)/views_check_raw.log | grep '^FAIL  hand-off views'
 	! grep -E '^MISS  .*(could not run|session failed|no record|no figure)' $(CHECKED_LOGS)/views_check_raw.log
@@ -235,7 +237,7 @@ $(BUILD)/routed.png: $(RESULTS)/6_final.gds flow/routed_image.py
 $(BUILD)/floorplan.png: $(STAMPS)/finish flow/image_dump.tcl flow/image.py
 	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_BOXES=$(BUILD)/floorplan.boxes \
 		openroad -no_init -exit flow/image_dump.tcl > $(LOGS)/image_floorplan.log 2>&1
-	$(PYTHON_EXE) flow/image.py --units --title "sse_engine floorplan" $(BUILD)/floorplan.boxes $@
+	$(PYTHON_EXE) flow/image.py --units --title "$(CELL) floorplan" $(BUILD)/floorplan.boxes $@
 
 image: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/floorplan.png
 
@@ -335,7 +337,7 @@ SIGNOFF := signoff run signoff/sse_engine.toml
 CI := build/ci
 
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-layout ci-dual
 
 ci-function:
 	python3 model/test_model.py
@@ -359,6 +361,15 @@ ci-floorplan:
 ci-early:
 	$(SIGNOFF) --early $(RESULTS)/3_4_detail_place.odb -j 8 --out $(CI)/early
 
+# The derivative's sources and bench, and its constraints once the scan chains are stitched:
+# on the synthesized netlist the scan ports drive nothing, so their bounds match no path.
+# Detailed placement and the rest are left to make signoff-dual.
+ci-dual:
+	python3 scripts/dual_files.py --check
+	$(SIGNOFF_DUAL) --only lock,design,bench -j 2 --out $(CI)/dual
+	$(MAKE) --no-print-directory dual-scan_stitch
+	$(SIGNOFF_DUAL) --early build/dual/flow/results/asap7/sse_engine/dual/3_2_scan_stitch.odb -j 2 --out $(CI)/dual_early
+
 # The 900 MHz grade
 # It builds in a tree of its own, build/g900/root, of links to the committed files with those of
 # g900/ in their place. The flow's scripts then run unchanged on the grade's constraints and
@@ -375,7 +386,7 @@ g900-%: g900-tree
 
 # The grade keeps 1.1's outline and pins, supply straps included, so its abstract must equal
 # the pin table of 1.1's (run clean-3).
-lef-check: $(CHECKED)/sse_engine.lef
+lef-check: $(CHECKED)/$(CELL).lef
 	python3 scripts/lef_pins.py compare $< runs/lef_pins_1_1.txt
 
 # The locked bench ties fabric_clk to 2.0037 core periods, so sign-off's runs never have both
@@ -425,3 +436,30 @@ dual-%: dual-tree
 dual-sources: dual-pdn
 	SOURCES_DB=build/dual/flow/results/asap7/sse_engine/dual/2_4_pdn.odb SOURCES_OUT=signoff/sse_engine_dual_power_sources.toml \
 		openroad -no_init -exit scripts/bump_sources.tcl
+
+# The derivative's pins keep 1.1's sides, layers and order on its own outline. The broken input
+# is its abstract with two west pins swapped.
+pin-order: $(CHECKED)/$(CELL).lef
+	python3 scripts/pin_order.py $< runs/lef_pins_1_1.txt --cell $(CELL)
+
+pin-order-bad: $(CHECKED)/$(CELL).lef
+	@mkdir -p $(OWN)/bad
+	sed -e 's/query_tdata\[0\]/swapped_pin/g' -e 's/query_tdata\[1\]/query_tdata[0]/g' -e 's/swapped_pin/query_tdata[1]/g' \
+		$< > $(OWN)/bad/swapped_pins.lef
+	! python3 scripts/pin_order.py $(OWN)/bad/swapped_pins.lef runs/lef_pins_1_1.txt --cell $(CELL) > $(OWN)/bad/pin_order.log
+	grep -q '^MISS  side W: order differs' $(OWN)/bad/pin_order.log
+	test "$$(grep -c '^MISS' $(OWN)/bad/pin_order.log)" -eq 1
+
+# The derivative's whole sign-off, from a clean checkout: the build and views, the own scripts
+# with their broken inputs, both views checks and the pin check in the tree, then the command.
+SIGNOFF_DUAL := signoff run signoff/sse_engine_dual.toml
+
+signoff-dual: dual-tree
+	$(DUAL_MAKE) gds views
+	@status=0; \
+	$(DUAL_MAKE) -k -j 4 own own-bad views-check views-check-bad pin-order pin-order-bad || status=1; \
+	mkdir -p build/dual/signoff_logs; \
+	$(SIGNOFF_DUAL) -j 7 $(RECORD) > build/dual/signoff_logs/sse_engine_dual.log 2>&1; result=$$?; \
+	tail -40 build/dual/signoff_logs/sse_engine_dual.log; \
+	echo "own, bad cases, views and pin checks: $$status; sign-off of the derivative: exit $$result"; \
+	test $$status -eq 0 && test $$result -eq 0

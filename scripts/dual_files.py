@@ -18,6 +18,12 @@ FROZEN_TOP = "rtl/sse_engine.sv"
 TOP = "dual/rtl/sse_engine_dual.sv"
 SHELL = "dual/bench/sse_engine_shell.sv"
 
+# scripts that name the cell, copied with the derivative's name
+RENAMED = {
+    "flow/views.tcl": "dual/flow/views.tcl",
+    "scripts/check_views.tcl": "dual/scripts/check_views.tcl",
+}
+
 
 def frozen_lines():
     lines = (ROOT / FROZEN_TOP).read_text().splitlines(keepends=True)
@@ -99,6 +105,19 @@ def design_text():
     return json.dumps(design, indent=2) + "\n"
 
 
+def renamed_text(source):
+    lines = (ROOT / source).read_text().splitlines(keepends=True)
+    if not lines[0].startswith("# "):
+        raise SystemExit(f"{source}: no title line")
+    if re.search(r"asap7/sse_engine\b", "".join(lines)):
+        raise SystemExit(f"{source}: names a results folder, which keeps its name")
+    body = [re.sub(r"\bsse_engine(?=\b|_)", "sse_engine_dual", line) for line in lines]
+    if body == lines:
+        raise SystemExit(f"{source}: does not name sse_engine")
+    header = f"# Written by {SCRIPT} from {source} with the cell named sse_engine_dual.\n"
+    return "".join(body[:1] + [header] + body[1:])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare with the committed files")
@@ -110,6 +129,8 @@ def main():
         pathlib.Path(SHELL): shell_text(),
         pathlib.Path("dual/design.json"): design_text(),
     }
+    for source, target in RENAMED.items():
+        files[pathlib.Path(target)] = renamed_text(source)
     stale = []
     for name, text in files.items():
         target = arguments.out / name
