@@ -85,7 +85,28 @@ Power and IR drop at placement
 The flow's report of the placed database, at default activity, gives 65.2 mW. Sign-off's
 power and IR checks need routed nets (``signoff run --only power,ir`` on the placed
 database stopped with "extraction found no routed net"), so the drop at placement comes
-from ``scripts/ir_placed.tcl``, with the workload's net activity from that run.
+from ``scripts/ir_placed.tcl``. It reads the placed database at TT with the workload's
+activity from that sign-off run (103,000 of 103,000 signal nets matched), adds the limits'
+2.0 mW for each 256x128 SRAM and 0.8 mW for the logit buffer, as sign-off does, and feeds
+psm from the bump points of ``signoff/sse_engine_dual_power_sources.toml`` only. It fails
+on an activity file with most nets renamed (18.39% matched) and on a source point moved off
+its strap.
+
+====================  ================================================
+item                  trial 1, placed, TT
+====================  ================================================
+power                 52.60 mW (cells 33.80 with 1.44 of leakage; SRAMs
+                      18.80 as the limits give them)
+VDD                   1.31% (9.15 mV), at the logit buffer's supply pins
+VSS                   1.39% (9.76 mV), at the same SRAM
+worst standard cell   1.18% on VDD, 1.04% on VSS
+====================  ================================================
+
+This is a low estimate, not the budget. Clocks are ideal, so the tree's power (11.85 mW in
+the grade) is missing, the wires are placement estimates, and OpenSTA keeps its own rate on
+the four gated clocks of the dot streams, u_grad_pass and u_lse (6,198 flops) in place of
+the workload's. The plan expects 90 to 105 mW and 2.2 to 2.6% once routed, so the grid was
+left as in 1.1, and sign-off's IR check on the routed database decides it.
 
 Trial 2
 -------
