@@ -13,6 +13,8 @@ these files.
 | flow/config.mk | 1.0's synthesis settings, with the frozen top left out |
 | flow/floorplan.tcl | the outline, a core of 189.756 x 247.320 um (916 rows), and the cell's name |
 | flow/pins.tcl | 1.1's sides, layers and order, spread over the longer edges |
+| flow/port_buffers.tcl | the grade's port buffering: each output's buffer drives its port alone, from global placement on |
+| flow/eco.tcl | the one ECO stage on the routed database: port and scan-output buffers, slew splits on the extracted wires, then slew, setup and hold repair, in one incremental reroute |
 | flow/views.tcl, scripts/check_views.tcl | the 800 MHz scripts with the cell named sse_engine_dual, written by `scripts/dual_files.py` |
 
 The constraints, the clocks and modes, the port budgets and the rest of the flow are those of
