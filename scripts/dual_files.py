@@ -18,10 +18,12 @@ FROZEN_TOP = "rtl/sse_engine.sv"
 TOP = "dual/rtl/sse_engine_dual.sv"
 SHELL = "dual/bench/sse_engine_shell.sv"
 
-# scripts that name the cell, copied with the derivative's name
+# scripts and gate-level benches that name the cell, copied with the derivative's name
 RENAMED = {
     "flow/views.tcl": "dual/flow/views.tcl",
     "scripts/check_views.tcl": "dual/scripts/check_views.tcl",
+    "tb/scan/scan_shift_tb.sv": "dual/tb/scan/scan_shift_tb.sv",
+    "tb/scan/reset_x_tb.sv": "dual/tb/scan/reset_x_tb.sv",
 }
 
 
@@ -107,14 +109,15 @@ def design_text():
 
 def renamed_text(source):
     lines = (ROOT / source).read_text().splitlines(keepends=True)
-    if not lines[0].startswith("# "):
+    comment = "//" if source.endswith(".sv") else "#"
+    if not lines[0].startswith(comment + " "):
         raise SystemExit(f"{source}: no title line")
     if re.search(r"asap7/sse_engine\b", "".join(lines)):
         raise SystemExit(f"{source}: names a results folder, which keeps its name")
     body = [re.sub(r"\bsse_engine(?=\b|_)", "sse_engine_dual", line) for line in lines]
     if body == lines:
         raise SystemExit(f"{source}: does not name sse_engine")
-    header = f"# Written by {SCRIPT} from {source} with the cell named sse_engine_dual.\n"
+    header = f"{comment} Written by {SCRIPT} from {source} with the cell named sse_engine_dual.\n"
     return "".join(body[:1] + [header] + body[1:])
 
 

@@ -15,7 +15,7 @@ these files.
 | flow/pins.tcl | 1.1's sides, layers and order, spread over the longer edges |
 | flow/port_buffers.tcl | the grade's port buffering: each output's buffer drives its port alone, from global placement on |
 | flow/eco.tcl | the one ECO stage on the routed database: port and scan-output buffers, slew splits on the extracted wires, then slew, setup and hold repair, in one incremental reroute |
-| flow/views.tcl, scripts/check_views.tcl | the 800 MHz scripts with the cell named sse_engine_dual, written by `scripts/dual_files.py` |
+| flow/views.tcl, scripts/check_views.tcl, tb/scan/scan_shift_tb.sv, tb/scan/reset_x_tb.sv | the 800 MHz views script, views check and gate-level benches with the cell named sse_engine_dual, written by `scripts/dual_files.py` |
 
 The constraints, the clocks and modes, the port budgets and the rest of the flow are those of
 1.1. `make dual-TARGET` runs any flow target in the tree, and `make signoff-dual` the
