@@ -368,7 +368,7 @@ ci-dual:
 	python3 scripts/dual_files.py --check
 	$(SIGNOFF_DUAL) --only lock,design,bench -j 2 --out $(CI)/dual
 	$(MAKE) --no-print-directory dual-scan_stitch
-	$(SIGNOFF_DUAL) --early build/dual/flow/results/asap7/sse_engine/dual/3_2_scan_stitch.odb -j 2 --out $(CI)/dual_early
+	$(SIGNOFF_DUAL) --early build/dual/flow/results/asap7/sse_engine/dual/3_2_scan_stitch.odb -j 4 --out $(CI)/dual_early
 
 # The 900 MHz grade
 # It builds in a tree of its own, build/g900/root, of links to the committed files with those of
