@@ -194,6 +194,15 @@ check_placement
 puts "port buffers: [add_port_buffers]"
 puts "scan output buffers: [buffer_scan_outputs]"
 
+# tie cells
+# One TIEHI drives the set and reset pins of 40 flops across the die, and on its routed wire
+# 39 of them were over the slew limit (run dual-1). repair_design leaves a constant net alone,
+# so every load gets a tie cell of its own beside it.
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # slew, split as in flow/eco_slew.tcl
 # Each net with a pin over the limit is split along the wider spread of its loads, and the half
 # away from the driver goes to a copy of the driving buffer or inverter, fed from the same input
