@@ -121,6 +121,40 @@ DR-19  Letting the grid change would move the M8   serious   M8, M9 and the supp
                                                                                                  fail on a moved pin and strap)
 =====  ==========================================  ========  ==================================  ==============================
 
+Review of the dual-stream derivative
+------------------------------------
+
+=====  ==========================================  ========  ==================================  ==============================
+id     failing case                                severity  fix                                 covered by
+=====  ==========================================  ========  ==================================  ==============================
+DR-20  Sign-off counts port budgets from the       serious   The own neighbour-clock check is    ``make dual-own`` and
+       block's own mean port-register arrival,               the binding port check, at each     ``make dual-own-bad`` (not yet
+       while the neighbours' registers sit at                corner's neighbour arrival with     run: the derivative's ECO
+       350 ps (SS) and 224 ps (FF), so a port                5 ps of hold to spare.              stage has not completed, see
+       could pass sign-off and miss hold at the                                                  runs/18_dual_build.rst)
+       fetch unit.
+DR-21  A derivative generated under the name       serious   The derivative's top and every      sign-off's bench through the
+       sse_engine would hand off a cell of                   hand-off view are sse_engine_dual;  shell (14 of 14 items, tested
+       another size and pins under 1.1's name,               a generated shell sse_engine        as sse_engine_tb.dut.u_dual);
+       and a chip could not hold both.                       serves only the bench.              the views check and
+                                                                                                 ``make dual-pin-order`` not
+                                                                                                 yet run
+DR-22  A cell setting of 200,000 would let a       minor     ``cells`` is 100,000, twice the     sign-off's size check on the
+       300,000-cell netlist pass the size check.             requirements' 50,000 at two         derivative's synthesis: 98,794
+                                                             streams.                            cells, pass
+=====  ==========================================  ========  ==================================  ==============================
+
+Two findings of release 1.2, read as a block owner would, apply to the derivative too.
+The grade's generated SDCs name their generator by a former name, scripts/grade_sdc.py.
+The line stays until the grade is rebuilt for a reason of its own and is listed in
+``g900/README.md``. Every generated file of the derivative names ``scripts/dual_files.py``,
+and ``python3 scripts/dual_files.py --check`` (in CI) compares them with what the script
+writes. The grade's build ran 291 minutes, because its ECO stage and its slew ECO each
+rerouted the whole die. The derivative has one ECO stage (``dual/flow/eco.tcl``) that
+splits slow nets, gives tie loads their own tie cells and repairs slew, setup and hold
+before one reroute. That reroute is not incremental: OpenROAD's detailed route has no
+option to limit it to the changed nets, so it sweeps the whole die again.
+
 Architecture changes
 --------------------
 

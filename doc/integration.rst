@@ -631,8 +631,28 @@ clocks the worst input setup is grad_tready at SS (+21.2 ps) and the worst outpu
 grad_tdata[46] at FF (+30.0 ps). The grade's output buffers drive only their port from
 placement on (``scripts/port_drive.tcl``: 126 of 126).
 
+Dual-stream derivative
+----------------------
+
+The derivative is a second cell, ``sse_engine_dual``, so a chip can hold it beside 1.1 or
+the grade. Its ports, clocks, port budgets and neighbour latencies are those of 1.1, and
+its views carry the same file names with the cell's name in front
+(``sse_engine_dual.lef``, ``sse_engine_dual_ss.lib`` and so on). Its die is 191.916 um
+by 249.480 um (47,879.2 um2). Every signal pin keeps 1.1's side, layer and place in the
+order along its edge. Its position is 1.1's scaled by the ratio of the core sizes (1.0527
+along the north edge, 1.0553 along the west and east edges) and moved to the nearest track
+of its layer, so a channel planned for 1.1 meets the same pins in the same order, further
+apart. The M8 and M9 supply straps follow the 50 um bump array over the larger die, as in
+1.1. The derivative's insertion delay, port-register arrivals and views are not final yet:
+at global route the tree reached the core registers at 316.4 ps on average at SS (282.3 to
+350.0 ps on estimated wires), about 30 ps later than 1.1's at the same stage.
+
 Open items
 ----------
+
+* The dual-stream derivative has no final database or views yet. Its figures for a top
+  (insertion delay, port arrivals, power, IR drop and the timing models) are still to be
+  measured on the routed block.
 
 * The completed model arcs are exact at the SDC's 5 fF port load. At other loads they keep
   the slopes of write_timing_model's tables, and the early arcs reuse the late transition

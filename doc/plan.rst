@@ -541,6 +541,42 @@ each side, so it is 182.412 um by 236.520 um (43,144.1 um2). This outline is fix
 ``flow/floorplan.tcl`` and does not grow. A later RTL change needs a reason from a
 report, a review finding or a failing test.
 
+Dual-stream derivative
+----------------------
+
+Some cores need the full query rate, so the same frozen RTL is also built with
+``GATHER_STREAMS`` at 2 as a cell of its own, ``sse_engine_dual`` (release 2.0). Its top
+is ``rtl/sse_engine.sv`` under that name with the parameter's default at 2, written by
+``scripts/dual_files.py``, and the locked testbench reaches it through a shell named
+``sse_engine`` that is never synthesized. The function, the ports, the SRAMs, the clocks
+and modes and the port budgets are those of 1.1. The derivative's files are listed in
+``dual/README.md``.
+
+Outline. With 1.0's synthesis settings the two-stream netlist has 98,804 cells and
+25,345.5 um2 of cells and macros. At 54% this asks for 46,936 um2 of core. We keep 1.1's
+row count rule (4 modulo 8, so the north band's M4 pins stay on track) and a height of
+about 1.3 widths, which gives 916 rows (247.320 um) and 3,514 sites (189.756 um):
+46,930.5 um2, 54.0% of the synthesis figure and a height of 1.303 widths. The die adds
+1.08 um on each side, 191.916 um by 249.480 um (47,879.2 um2). The floorplan counts the
+macros by their LEF outlines, 271 um2 more than their Liberty areas, so it reads 54.6%.
+
+Floorplan. The macros keep their bands, order and orientations, flush with the north and
+south edges and 20 um from the west edge, so the extra 13 um of height all goes to the
+central band. The placer puts stream 0 in the middle of the band and stream 1 west and
+south of it, with some of its cells in the channels of the south band. Every signal pin
+keeps its side, layer and place in 1.1's order. Its position along the edge is 1.1's,
+scaled by the ratio of the core sizes (1.0527 across, 1.0553 up) and moved to the nearest
+track, so the pins spread over the longer edges. The M8 and M9 straps follow the same
+bump array over the larger die, and the grid below them is 1.1's.
+
+Budgets. Two streams double the SRAM reads, the LSE merges and most of the datapath's
+toggles in each cycle, so we expect 90 to 105 mW on the workload against 54.6 mW for
+1.1, in a core 11% larger. Static drop scales with the current drawn through each bump,
+which rises by about the power ratio over the area ratio, so 1.1's 1.32% becomes about 2.2
+to 2.6%, under the 3% limit. The clock tree reaches about 2,000 more flops over a wider
+core, which costs about one buffer level, 30 to 40 ps, against 1.1's 283 ps at SS and the
+350 ps cap.
+
 Verification plan
 -----------------
 

@@ -50,3 +50,9 @@ slew-1,signoff 900 MHz grade (SIGNOFF FAIL: electrical on two stale pending rows
 fabric-1,signoff 900 MHz grade on slew-1 with fabric_clk at 2.22 ns (SIGNOFF FAIL: record only; power_mw not yet recorded),1.8,0.0,6.7,0,0,11274.3,58.76,79603
 release-1.2,signoff --release 900 MHz grade on slew-1 at d21a723 (SIGNOFF PASS; 59.06 mW; IR 1.67% VDD 1.34% VSS),1.8,0.0,6.7,0,0,11274.3,58.76,79603
 clean-5,signoff-900 from a clean checkout (SIGNOFF PASS 29; own scripts bad cases views pin and clock checks pass; 291 min),1.8,0.0,6.7,0,0,11274.3,58.76,79603
+dual-synth,synth sse_engine_dual (GATHER_STREAMS 2; 1.0 settings),,,,,,12274.1,,98804
+dual-trial1-place,detail_place sse_engine_dual trial 1,-5.3,-19.7,17.1,,,14071.3,58.4,101013
+dual-trial1-grt,global_route sse_engine_dual trial 1,1.1,0.0,10.0,0,,14858.2,60.1,106723
+dual-trial2-grt,global_route sse_engine_dual trial 2 (grade port buffering),3.5,0.0,10.0,0,,14833.2,60.0,106530
+dual-trial2-route,detail_route sse_engine_dual trial 2 (extracted; hold from sign-off corner sessions),11.3,0.0,-0.2,0,0,,,106530
+dual-2,eco sse_engine_dual (failed in its reroute: DRT-1231),,,,,,,,

@@ -10,7 +10,9 @@ block `sse_engine` is one flat ASAP7 level with ten SRAM macros, built for 800 M
 
 Two releases stand, both signed off: 1.1 at 800 MHz, and 1.2, the 900 MHz grade of the
 same block, outline and pins (see "900 MHz grade" below: `signoff run
-signoff/sse_engine_900.toml --release` gave SIGNOFF PASS, run release-1.2). Release 1.1
+signoff/sse_engine_900.toml --release` gave SIGNOFF PASS, run release-1.2). A dual-stream
+derivative for release 2.0 is in progress and not signed off (see "Dual-stream derivative"
+below). Release 1.1
 is release 1.0's database with ECO 1 (eco/eco1.tcl), built from commit 5d6bd1c. `make
 signoff` (run clean-3) gave SIGNOFF PASS on signoff/sse_engine.toml (1.0) and on
 signoff/sse_engine_eco1.toml (1.1), with every own script, bad case and both views checks
@@ -133,6 +135,40 @@ and 57 minutes), so the build is over the four hours aimed at.
 
 ![Routed wiring of the 900 MHz grade (run slew-1, drawn by flow/routed_image.py from the slew ECO's GDS)](runs/routed_g900.png)
 
+## Dual-stream derivative (release 2.0, in progress)
+
+The derivative `sse_engine_dual` is the frozen RTL with `GATHER_STREAMS` at 2, for cores
+that need the full query rate: 257.4 cycles a query in the workload run, conflict-free and
+sustained, against 514.4 for 1.1. It is a cell of its own, with its own outline (core
+189.756 x 247.320 um, die 191.916 x 249.480 um, 47,879.2 um2) and its pins on 1.1's sides
+in 1.1's order, and every hand-off view is to carry the name sse_engine_dual. Its top
+(dual/rtl/sse_engine_dual.sv) and a bench shell named sse_engine, through which the locked
+testbench reaches it, are written by `scripts/dual_files.py`. It builds in its own tree
+(`make dual-TARGET`, dual/README.md) with 1.0's synthesis settings and 1.1's flow, the
+grade's port buffering, and one ECO stage on the routed database (dual/flow/eco.tcl).
+
+Release 2.0 is not declared and the derivative is not signed off. Its first build routed
+clean, but the ECO stage's reroute stopped with DRT-1231 (a pin that lost its access point),
+so there is no final database, GDS or views yet (runs/17_dual_trial.rst,
+runs/18_dual_build.rst). What has been measured so far:
+
+| target | limit | measured | source |
+|---|---|---|---|
+| cycles a query | 300 on average, 260 without conflicts | 257.4 and 257.4 | sign-off bench, workload run |
+| size | 100,000 cells (1.5 times at synthesis) | 98,804 cells and 25,345.5 um2 at synthesis (98,794 counted by sign-off) | sign-off size check |
+| outline | die at most 47,879.3 um2 | 191.916 x 249.480 um, 47,879.2 um2; 54.6% at floorplan | floorplan |
+| core clock at global route | 1250 ps at SS | +3.5 ps SS, +304.5 ps FF; hold +27.8 ps SS, +10.0 ps FF | flow report, trial 2 |
+| routed, before the ECO | setup and hold met | +11.3 ps SS, +282.3 ps FF on the extracted wires; hold -0.2 ps (sign-off's corner sessions) and 39 slew pins on one tie net, left to the ECO | ECO stage log, run dual-2 |
+| detailed route | clean | 0 violations, 664,020 um, 1,042,494 vias; 106 minutes at a peak of 37.6 GB on 8 threads | trial 2 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 816 of 816 counted points; 28 of 30 and 20 of 20 | sign-off |
+| IR drop at placement | 3% | estimate 1.31% VDD, 1.39% VSS at 52.6 mW (ideal clocks, so low) | scripts/ir_placed.tcl |
+
+Two mutants survive at two streams. One removes the reset term from the enable of stream
+1's clock gate, so the stream's registers are not clocked during reset until a row
+arrives. The other holds a bit of the leading-zero count of stream 1's beat rounding at 0.
+Neither changed an output in any run of the locked testbench, and the tool proved neither
+equivalent. The locked testbench cannot take a new test for them, so they stay listed.
+
 ## Release 1.1
 
 Release 1.1 is the 1.0 database with ECO 1 (runs/13_eco1.rst). The RTL and the scripts
@@ -188,7 +224,7 @@ and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, then side by side the placement checks in both constraint sets, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-check and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, then side by side the placement checks in both constraint sets, the floorplan check and `signoff run --early` on the placed database; beside these, the derivative's file check, `signoff run --only lock,design,bench` on its RTL, and its flow to scan stitching with `signoff run --early` on that database |
 | `make place` | synthesis through detailed placement (port buffers before global placement), into build/flow |
 | `make cts global_route` | clock tree, scan order by clock leaf, global routing, timed and repaired at SS and FF |
 | `make route eco finish gds` | decap and fill, detailed routing, the ECO on the routed database (it passes the database on unchanged when nothing is to repair), the final database, DEF, netlist and SPEF, and the GDS |
@@ -208,6 +244,10 @@ and Python 3.
 | `make lef-check` | the abstract of the judged database against 1.1's pin table (runs/lef_pins_1_1.txt), signal pins and supply straps (in the grade's tree: `make g900-lef-check`) |
 | `make worst-paths` | the worst setup paths at SS by class (scripts/worst_paths.tcl); `WORST_PERIOD_PS=1111` projects 1.1's onto the grade |
 | `python3 scripts/grade_files.py` | regenerates the grade's constraints and design description from the 800 MHz ones (`--check` in CI) |
+| `make dual-TARGET` | any flow target for the dual-stream derivative, in its tree build/dual/root with the files of dual/ in place of the 800 MHz ones (for example `make dual-place`, `make dual-views`, `make dual-own`, `make dual-pin-order`) |
+| `make signoff-dual` | the derivative's whole sign-off from a clean checkout: its flow to GDS and views, the own scripts, their broken inputs, both views checks and the pin order check with its broken input, then `signoff run` in full on signoff/sse_engine_dual.toml; it fails if any of them fails (`RECORD=--record` renews the derivative's rows of runs/signoff.csv) |
+| `python3 scripts/dual_files.py` | regenerates the derivative's top, bench shell, design description and renamed scripts and benches (`--check` in CI) |
+| `make dual-sources` | regenerates signoff/sse_engine_dual_power_sources.toml from the derivative's grid |
 
 On 8 threads a clean `make signoff` takes about four hours (run clean-3, `make -j 3
 signoff`). The 1.0 flow to GDS takes two hours, of which detailed routing is 86 minutes at
