@@ -60,9 +60,14 @@ minutes, up to 39.4 GB). In the third iteration the router stopped:
 The stage took 76 minutes to that point and wrote no database. This is the same failure
 that the 800 MHz ECO met (a pin of a cell beside a changed one loses its access point),
 and the stage already reroutes the nets of cells next to a changed cell in its row. The
-flop's scan enable net was not among them. Why this pin lost its access is not yet found.
-A replay of the stage's repairs without the route (scratch, this session) is meant to show
-which new or moved cell sits beside it.
+flop's scan enable net was not among them. A replay of the stage's repairs without the
+route (a scratch session with detailed_route left out) shows that nothing moved near the
+flop: the 76 cells within 2 um of it across and one row above and below, fillers and decap
+included, have the same masters and places before and after the repairs. So the pin lost
+its access to wiring, not to a new cell, and widening the reach of the neighbour rule would
+not have caught it. The fix still to be made is to read the pins that the router names,
+destroy their nets' wires and route again, or to
+destroy every changed region's wires and route from the guides.
 
 What was not run
 ----------------
