@@ -65,9 +65,11 @@ route (a scratch session with detailed_route left out) shows that nothing moved 
 flop: the 76 cells within 2 um of it across and one row above and below, fillers and decap
 included, have the same masters and places before and after the repairs. So the pin lost
 its access to wiring, not to a new cell, and widening the reach of the neighbour rule would
-not have caught it. The fix still to be made is to read the pins that the router names,
-destroy their nets' wires and route again, or to
-destroy every changed region's wires and route from the guides.
+not have caught it. The stage now reads the pins that the router names (the router's
+messages are captured with utl::teeStringBegin), destroys the wires of their cells' nets
+and routes again, at most three times in all. The capture and the pin pattern were tried
+on a logged message of the same form; the retry itself has not run, since the next ECO
+run would end after this session.
 
 What was not run
 ----------------

@@ -378,7 +378,41 @@ filler_placement $fill_cells
 global_connect
 
 set_routing_layers -signal M2-M7 -clock M5-M7
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# A pin of an untouched cell can lose its access point in the reroute (DRT-1231, run dual-2,
+# with no cell moved within 2 um of it). The router names the pin, so its nets lose their
+# wires too and the route runs again, at most twice more.
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        set routed 1
+        continue
+    }
+    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]
+    if {![llength $pins]} {
+        error "detailed route failed: $message"
+    }
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "detailed route: no cell for pin $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "route attempt $attempt: pin $pin had no access point, its cell's nets are routed again"
+    }
+}
+if {!$routed} {
+    error "detailed route failed three times"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt
 
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
