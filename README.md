@@ -150,7 +150,8 @@ grade's port buffering, and one ECO stage on the routed database (dual/flow/eco.
 Release 2.0 is not declared and the derivative is not signed off. Its first build routed
 clean, but the ECO stage's reroute stopped with DRT-1231 (a pin that lost its access point),
 so there is no final database, GDS or views yet (runs/17_dual_trial.rst,
-runs/18_dual_build.rst). What has been measured so far:
+runs/18_dual_build.rst). The stage now routes the named pin's nets again and retries, which
+has not run yet. What has been measured so far:
 
 | target | limit | measured | source |
 |---|---|---|---|
