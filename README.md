@@ -259,7 +259,9 @@ and views checks about 17 minutes side by side, and the two sign-off runs about 
 minutes side by side on 7 threads each.
 
 `.ci/run` installs what it needs and calls `make ci`. The last landed CI run took 20.7
-minutes on a clean checkout. The function checks (4 threads) and the flow (8 threads) run
+minutes on a clean checkout. With the derivative's checks beside the others, `.ci/run` on a clean
+checkout with an empty HOME took 21.9 minutes on this machine. The derivative's early run on
+its scan-stitched database is the longest of its steps, about 10 minutes. The function checks (4 threads) and the flow (8 threads) run
 side by side. On the function side the bench and coverage take about 5 minutes each, then
 the mutants, about 10 minutes in all. The layout side is the longer one. Synthesis takes
 about 4 minutes and the stages to detailed placement about 5.5 (run clean-2), and then the
