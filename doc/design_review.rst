@@ -31,9 +31,11 @@ DR-4   After a reset of one domain the registers   serious   The fabric register
                                                              configuration after its reset, and  one bit-exact query after each
                                                              a fabric reset sends the defaults.  reset)
 DR-5   Refill never starts under continuous        serious   Once refill_tvalid is seen, no new  run refill (refill at each
-       queries, because a buffer always has                  query packet starts; the taken      phase of traffic, wait under
-       reads left.                                           queries drain, then the refill      700 cycles, order checked)
-                                                             runs to tlast.
+       queries, because a buffer always has                  query packet starts; the taken      phase of traffic; wait under
+       reads left.                                           queries drain, then the refill      1,250 cycles at one stream
+                                                             runs to tlast.                      and 700 at two, with the
+                                                                                                 bench's tables; order
+                                                                                                 checked)
 DR-6   Query N's positive state is overwritten by  serious   The positive pair, LSE and loss     run backpressure (grad_tready
        query N+2 under long backpressure, since              are formed as soon as LSE2 is       low for 300 cycles and more
        it was held for two queries.                          known and queued with the ID and    in mid second pass)

@@ -358,8 +358,9 @@ fabric_rst_n   The AHB register block uses it directly. It is registered once on
 The reset sequence is as follows.
 
 #. Run both clocks.
-#. Pull both resets low for at least 20 ns, which is 16 core_clk and 8 fabric_clk cycles.
-   This covers the synchronizers of both domains and both handshakes.
+#. Pull both resets low for at least 16 core_clk cycles and 8 fabric_clk cycles with both
+   clocks running (20 ns at 800 and 400 MHz). This covers the synchronizers of both
+   domains and both handshakes.
 #. Release fabric_rst_n on a fabric_clk edge, within its 1100 ps input budget. core_rst_n
    may be released at any time.
 #. The core then requests its configuration, takes CONTROL and the seed, loads the seed

@@ -81,10 +81,11 @@ beat 0 with tlast high followed by a good packet gives exactly one query.
 
 query_tready is low during a core reset, until the configuration has arrived after it,
 while CONTROL.HOLD_QUERIES is set (at a packet boundary), while a refill is pending or
-in progress (at a packet boundary), and while both query buffer entries are in use.
-Once beat 0 has been taken, beat 1 is always taken without waiting for a packet
-boundary condition. At a packet boundary query_tready rises no earlier than the cycle
-after query_tvalid is first seen high. A beat 0 therefore waits at least one cycle.
+in progress (at a packet boundary), and while both query buffer entries are in use. Once
+beat 0 has been taken, query_tready stays high until the beat with tlast has been taken,
+dropped beats included, except in a core reset. At a packet boundary query_tready rises
+no earlier than the cycle after query_tvalid is first seen high. A beat 0 therefore
+waits at least one cycle.
 
 Refill stream
 -------------
@@ -125,8 +126,9 @@ low until every query already taken has finished its slot-table and row reads. T
 whole packet is then taken, one word a cycle when refill_tvalid stays high, and queries
 resume after its tlast. Queries taken before the refill use the old contents, and
 queries taken after it use the new ones. With grad_tready high, refill_tready rises
-within 700 core_clk cycles of refill_tvalid with two or three gather streams, and within
-1,250 cycles with one, because up to two queries must finish their reads first.
+within 1,250 core_clk cycles of refill_tvalid, because up to two queries must finish
+their reads first (512 cycles each when all of a query's rows sit in one bank). With two
+or three gather streams and no bank conflicts it rises within 700 cycles.
 
 Gradient stream
 ---------------
@@ -154,7 +156,8 @@ Registers
 
 The register block decodes ``haddr[11:0]``. Accesses need no wait states and always
 respond OKAY. Writes honour the byte lanes of hsize (8, 16 or 32 bits). Reads return
-the whole word. An address that is not listed reads as zero and ignores writes.
+the whole word. An address that is not listed reads as zero and ignores writes. Bits
+that the table does not list read as zero and ignore writes.
 
 =======  =============  ======  ===========  =============================================
 offset   name           access  reset        contents
@@ -202,17 +205,20 @@ It is also 1 while the core is in reset and after either reset until the configu
 that follows has been taken. It is kept on the fabric side and is always current.
 REFILL_ACTIVE is 1 from the cycle after refill_tvalid is first seen until the refill
 packet's tlast.
-IDLE is 1 when no query is in the engine and no gradient beat is waiting.
+IDLE is 1 when no query is in the engine and no gradient beat is waiting. A packet
+counts from its beat 0, and a packet that is dropped for framing counts until the tlast
+that ends it.
 
 Configuration transfer. A write to CONTROL or SEED_HI, the release of a fabric reset,
 and the core's request after a core reset each start a transfer of
 ``{CONTROL, SEED_HI, SEED_LO}`` to the core, carrying the register contents of the cycle
 in which it starts. A write during a transfer starts another when it ends. A transfer
-reaches the core 4 to 5 core cycles after the data phase of the write when the crossing
-is idle, and within 22 core cycles when a transfer has just started. The seed in a
-transfer is marked new when SEED_HI was written since the last transfer, after a fabric
-reset, and on the core's request. A write of SEED_LO alone starts no transfer, and
-SEED_LO must be written before SEED_HI.
+reaches the core one fabric_clk cycle and 2 to 3 core_clk cycles after the data phase of
+the write when the crossing is idle (4 to 5 core cycles at 1250 and 2500 ps, 5 to 6 at
+1111 and 2500 ps), and within 22 core cycles when a transfer has just started. The seed
+in a transfer is marked new when SEED_HI was written since the last transfer, after a
+fabric reset, and on the core's request. A write of SEED_LO alone starts no transfer,
+and SEED_LO must be written before SEED_HI.
 
 CONTROL applies as soon as it arrives, and a new seed at the start of the next query.
 Queries that meet a transfer are covered under Concurrent requests.
@@ -380,6 +386,9 @@ logit buffer write and read     Writes use even cycles and reads odd ones. The  
 Errors
 ~~~~~~
 
+A read whose address phase starts 10 fabric_clk cycles or more after an event shows its
+bit. For a beat 1 without tlast the event is that beat.
+
 ==============================  ================================================  ============
 case                            outcome                                           run
 ==============================  ================================================  ============
@@ -403,11 +412,11 @@ event during a reset            An event in the core during a fabric reset is   
 Resets
 ------
 
-Each reset must be held low for at least 20 ns with both clocks running: 16 core_clk
-cycles and 8 fabric_clk cycles. This covers the synchronizers of both domains and both
-handshakes. A shorter core reset can pass unseen by the fabric side, and the core then
-waits for its configuration until CONTROL or SEED_HI is written. What the registers read
-during and after each reset is given under Registers.
+Each reset must be held low for at least 16 core_clk cycles and 8 fabric_clk cycles with
+both clocks running (20 ns at 800 and 400 MHz). This covers the synchronizers of both
+domains and both handshakes. A shorter core reset can pass unseen by the fabric side,
+and the core then waits for its configuration until CONTROL or SEED_HI is written. What
+the registers read during and after each reset is given under Registers.
 
 ======================  ======================================================================
 reset                   effect
@@ -418,9 +427,10 @@ core_rst_n alone        query_tready, refill_tready and grad_tvalid fall at once
                         SRAM contents are kept, and a refill word being written is written
                         completely or not at all. After release the core requests its
                         configuration, which arrives within 11 core cycles, loads the seed
-                        (query numbering restarts) and then raises query_tready. A refill is
-                        not held for the configuration. The AHB side keeps running, and its
-                        registers are unchanged. Run reset_core.
+                        (query numbering restarts) and raises query_tready one core cycle
+                        after it arrives. A refill is not held for the configuration. The
+                        AHB side keeps running, and its registers are unchanged. Run
+                        reset_core.
 fabric_rst_n alone      Registers return to their reset values and sticky bits clear. During
                         the reset ahb_hreadyout is high, ahb_hresp low and ahb_hrdata zero,
                         and an access in the first cycle after release is taken. The default
@@ -428,9 +438,9 @@ fabric_rst_n alone      Registers return to their reset values and sticky bits c
                         release. CONTROL applies when it arrives and the seed at the next
                         query start. Until then the core keeps its last configuration,
                         HOLD_QUERIES included, and a transfer under way at the assertion can
-                        still reach it. The core keeps running and its counters keep counting.
-                        Error events in the core during the reset are dropped. Run
-                        reset_fabric.
+                        still reach it, with the values written before the reset. The core
+                        keeps running and its counters keep counting. Error events in the core
+                        during the reset are dropped. Run reset_fabric.
 both together           Both sides as above. The configuration is sent only once both resets
                         have been released, and query_tready stays low until it has arrived.
                         Run reset_both, also with both clocks stopped.

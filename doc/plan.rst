@@ -260,8 +260,9 @@ slot table needs 256 reads a query. When a stream idles because the pending rows
 are busy, the gather queue fills, and with eight rows pending almost any row can be
 issued, so conflict losses stay small. The stated rate at two streams is therefore one
 query every 260 cycles without conflicts and 300 on average under random draws. With
-one stream a query takes 516 cycles, and the goals scale to 520 and 600 cycles. With three streams the slot table limits the rate
-to 256 cycles.
+one stream a query takes 516 cycles, and the goals scale to 520 and 600 cycles. With
+three streams the slot table limits the rate to 256 cycles, and the goals are 258 cycles
+without conflicts and 298 on average, the two-stream goals scaled by 256/258.
 
 A conflict stall is a cycle in which a stream could start a row, starts none, and at
 least one row is pending (every pending row's bank is then busy). It is counted once
@@ -289,7 +290,7 @@ the running sum.
 Size parameter
 ~~~~~~~~~~~~~~
 
-``GATHER_STREAMS`` (1 to 3, default 2) sets the number of dot streams and bank-mux
+``GATHER_STREAMS`` (1 to 3, default 1) sets the number of dot streams and bank-mux
 outputs. The choice after trial synthesis is recorded under Implementation.
 
 Clocks, resets and crossings

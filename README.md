@@ -209,9 +209,8 @@ What is still weak or unmet outside sign-off:
   no cell of 1.0, so the frozen check finds no change for them, and an exception that
   matches no change fails it.
 - Probes of the RTL against doc/interface.rst found behaviour that the frozen RTL keeps:
-  refill has unbounded priority over queries, a late-resolving synchronizer on the error
-  acknowledge could merge one event into a cleared level, and a fabric reset during a
-  configuration transfer can rewrite the crossing's held data. They are stated in the
+  refill has unbounded priority over queries, and a late-resolving synchronizer on the
+  error acknowledge could merge one event into a cleared level. They are stated in the
   interface document.
 - DRC ran on 92 of the die's 456 windows (sign-off draws the windows), and the fakerams have
   no layout, so their cells in the GDS are empty.
